@@ -1,0 +1,311 @@
+Unit connections
+================
+
+The top ``sutlej_hbu`` holds the units below and only wires them together. Every
+signal is on ``clk`` unless it says otherwise. ``phase_odd`` is 0 in even cycles and 1
+in odd cycles, and is 0 in the first cycle after the core reset. ``rst`` is the
+synchronized core reset, active high, which every unit on ``clk`` uses as a synchronous
+reset. ``reg_rst`` is the synchronized register port reset on ``reg_clk``.
+
+Instances
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_reset_sync``
+     - ``hbu_reset_sync`` (two instances, ``u_reset_sync`` and ``u_reg_reset_sync``)
+     - asynchronous assert, two-flop release, held released when ``test_mode`` is 1
+   * - ``u_intake``
+     - ``hbu_intake``
+     - intake skid buffer, free slot map, slot allocation, I1 and I2 control
+   * - ``u_state_store``
+     - ``hbu_state_store``
+     - ``phase_odd``, four state banks, two candidate banks, commit bank, link RAM
+   * - ``u_binning``
+     - ``hbu_binning``
+     - bin table, lookup and update, closing rules, link word for I2
+   * - ``u_dispatch``
+     - ``hbu_dispatch``
+     - batch ID free map and generations, link walk, beats, credits, lane row register
+   * - ``u_return``
+     - ``hbu_return``
+     - verdict skid buffer, lane map and its arbitration, R1 to R3, outstanding and
+       all-sent bits, slot table (ready and verdict)
+   * - ``u_resume``
+     - ``hbu_resume``
+     - ray tag table, ready pick, M1 read, merge, two-entry output queue
+   * - ``u_regs``
+     - ``hbu_regs``
+     - register port, its crossing, and the registers on ``clk``
+   * - ``u_bist``
+     - ``hbu_bist``
+     - March C- over the nine macros, start handshake
+   * - ``u_tex_pipe``
+     - ``hbu_tex_pipe``
+     - two pass-through stages, ``u_stage1`` by the west edge and ``u_stage2`` by the
+       east edge
+
+Macros
+------
+
+Each macro is the instance ``u_macro`` inside its wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper instance
+     - wrapper
+     - macro
+     - BIST index
+   * - ``u_state_store.u_state_bank0`` to ``u_state_bank3``
+     - ``hbu_sram_256x128``
+     - ``fakeram_256x128``
+     - 0 to 3
+   * - ``u_state_store.u_cand_bank0``, ``u_cand_bank1``
+     - ``hbu_sram_256x64``
+     - ``fakeram_256x64``
+     - 4, 5
+   * - ``u_state_store.u_commit_bank``
+     - ``hbu_sram_256x64``
+     - ``fakeram_256x64``
+     - 6
+   * - ``u_state_store.u_link_ram``
+     - ``hbu_sram_256x32``
+     - ``fakeram7_256x32``
+     - 7
+   * - ``u_return.u_lane_map``
+     - ``hbu_sram_64x256``
+     - ``fakeram7_64x256``
+     - 8
+
+State bank n holds ray state bits 128n+127:128n. Candidate bank 0 holds candidate bits
+63:0 and bank 1 bits 127:64. The commit bank holds candidate bits 63:0 again. The link
+RAM holds the next slot in bits 7:0 and writes 31:8 as zero. A lane map row holds the
+slot of lane n in bits 8n+7:8n.
+
+Wrappers
+--------
+
+Every wrapper has the same ports, with ``W`` the word width and ``A`` the address width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``scan_en``
+     - in
+     - 1
+     - clock, and the test enable of the macro clock gate
+   * - ``ce``, ``we``
+     - in
+     - 1
+     - functional access, write when ``we`` is 1
+   * - ``addr``, ``wdata``
+     - in
+     - A, W
+     - functional address and data
+   * - ``rdata``
+     - out
+     - W
+     - read data, valid in the cycle after a read only
+   * - ``bist_active``
+     - in
+     - 1
+     - the BIST side owns the macro
+   * - ``bist_ce``, ``bist_we``
+     - in
+     - 1
+     - BIST access
+   * - ``bist_addr``
+     - in
+     - 8
+     - BIST address; the 64-word wrapper takes no access when bits 7:6 are not zero
+   * - ``bist_data``
+     - in
+     - 1
+     - background bit, written to every bit of the word
+   * - ``bist_check``
+     - in
+     - 1
+     - compare ``rdata`` in this cycle with ``bist_expect``
+   * - ``bist_expect``
+     - in
+     - 1
+     - expected value of every bit
+   * - ``bist_mismatch``
+     - out
+     - 1
+     - ``bist_check`` and some bit of ``rdata`` differs from ``bist_expect``
+
+The macro clock is gated with the selected chip enable, so the macro sees an edge only
+on an access.
+
+Access schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - state banks
+     - commit bank
+     - candidate banks
+     - link RAM
+   * - even
+     - intake write (I1)
+     - intake write (I1)
+     - intake write (I1)
+     - dispatch read
+   * - odd
+     - resume read (M1)
+     - resume read (M1)
+     - dispatch read
+     - intake write (I2)
+
+Signals between units
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - function
+   * - ``phase_odd``
+     - state store
+     - all
+     - even or odd cycle
+   * - ``intake_write``, ``intake_slot[7:0]``, ``intake_state[511:0]``,
+       ``intake_candidate[127:0]``
+     - intake
+     - state store
+     - I1 write of state, candidate and commit record, even cycles only
+   * - ``link_write``, ``link_slot[7:0]``, ``link_next[7:0]``
+     - binning
+     - state store
+     - I2 link write, ``link[link_slot] = link_next``, odd cycles only
+   * - ``link_read``, ``link_read_slot[7:0]``, ``link_rdata[7:0]``
+     - dispatch, state store
+     - state store, dispatch
+     - link read on an even cycle, data in the next cycle
+   * - ``cand_read``, ``cand_read_slot[7:0]``, ``cand_rdata[127:0]``
+     - dispatch, state store
+     - state store, dispatch
+     - candidate read on an odd cycle, data in the next cycle
+   * - ``state_read``, ``state_read_slot[7:0]``, ``state_rdata[511:0]``,
+       ``commit_rdata[63:0]``
+     - resume, state store
+     - state store, resume
+     - state and commit read on an odd cycle (M1), data in the next cycle (M2)
+   * - ``lookup_valid``, ``lookup_material[15:0]``
+     - intake
+     - binning
+     - a ray is offered to I1 in this even cycle (combinational, from the skid head)
+   * - ``lookup_accept``
+     - binning
+     - intake
+     - the candidate can join an open bin of its material or open a free one
+   * - ``lookup_fire``, ``lookup_slot[7:0]``
+     - intake
+     - binning, resume
+     - I1 takes the ray into ``lookup_slot``; the bin table updates
+   * - ``tag_write_data[12:0]``
+     - intake
+     - resume
+     - ray tag (11:0) and ``end_on_first_hit`` (12), written at ``lookup_slot`` on
+       ``lookup_fire``
+   * - ``slots_full``
+     - intake
+     - binning
+     - every slot is held
+   * - ``pipe_busy``
+     - intake
+     - BIST
+     - a ray is in I1 or I2
+   * - ``slots_held[8:0]``
+     - intake
+     - registers, BIST
+     - count of held slots
+   * - ``slot_release``, ``slot_release_id[7:0]``
+     - resume
+     - intake
+     - the slot is free again (M2)
+   * - ``bin_take``, ``bin_closed_any``, ``bin_take_head[7:0]``,
+       ``bin_take_count[5:0]``, ``bin_take_material[15:0]``
+     - dispatch, binning
+     - binning, dispatch
+     - a closed bin is offered from registers; ``bin_take`` takes it and frees its entry
+   * - ``bins_in_use[6:0]``
+     - binning
+     - registers
+     - count of open and closed bins
+   * - ``batch_any_in_flight``, ``batches_in_flight[6:0]``
+     - dispatch
+     - binning, registers, BIST
+     - batch IDs in flight
+   * - ``batch_in_flight[63:0]``, ``batch_generation[63:0]``
+     - dispatch
+     - return
+     - per batch ID: in flight, current generation
+   * - ``batch_retire``, ``batch_retire_id[5:0]``
+     - return
+     - dispatch
+     - last lane of the batch retired (R3); the ID is free
+   * - ``lane_sent``, ``lane_sent_batch[5:0]``, ``lane_sent_lane[4:0]``,
+       ``lane_sent_last``
+     - dispatch
+     - return
+     - a lane beat is on the dispatch port in this cycle
+   * - ``row_valid``, ``row_batch[5:0]``, ``row_slots[255:0]``
+     - dispatch
+     - return
+     - the lane row of the batch being sent, valid until its lane map write is done
+   * - ``row_write``
+     - dispatch
+     - return
+     - write ``row_slots`` to the lane map at ``row_batch`` in this cycle; it wins over a
+       verdict read
+   * - ``slot_ready[255:0]``, ``slot_verdict[511:0]``
+     - return
+     - resume, binning
+     - slot table: ray waits for resume, and its 2-bit verdict
+   * - ``slot_pick``, ``slot_pick_id[7:0]``
+     - resume
+     - return
+     - M0 picked the slot; its ready bit clears
+   * - ``credit_count[7:0]``
+     - dispatch
+     - registers
+     - credits held
+   * - ``age_limit[9:0]``
+     - registers
+     - binning
+     - ``AGE_LIMIT``
+   * - ``error_set[6:0]``
+     - units
+     - registers
+     - one-cycle pulses that set ``ERROR`` bits
+   * - ``bist_start``
+     - registers
+     - BIST
+     - one-cycle pulse, bit 0 of a write to ``BIST``
+   * - ``bist_hold``
+     - BIST
+     - intake
+     - stop moving rays out of the intake skid buffer
+   * - ``bist_active``
+     - BIST
+     - all
+     - the memory test owns the macros; functional readies are 0
+   * - ``bist_status[31:0]``
+     - BIST
+     - registers
+     - read value of ``BIST``
