@@ -192,9 +192,11 @@ no credits after a core reset. The scheduler grants its buffer depth after the r
 as described under Resets. The credit count saturates at 255. A credit that arrives at
 255 is lost and sets ``CREDIT_OVERFLOW``.
 
-The pass-through bus has no ready and no reset. ``tex_out_valid`` and ``tex_out_data``
-equal ``tex_in_valid`` and ``tex_in_data`` two ``clk`` cycles earlier, in every state of
-the unit, core reset and memory test included.
+The pass-through bus has no ready and no reset. ``tex_out_valid`` equals
+``tex_in_valid`` two ``clk`` cycles earlier, in every state of the unit, core reset and
+memory test included. In a cycle where ``tex_out_valid`` is 1, ``tex_out_data`` equals
+``tex_in_data`` two cycles earlier. While ``tex_out_valid`` is 0, ``tex_out_data`` holds
+its last value, because each stage loads data only with a valid beat.
 
 Sustained rates
 ~~~~~~~~~~~~~~~

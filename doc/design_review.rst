@@ -1,0 +1,189 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against the requirements by reviewers
+who had no part in it and who had only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets and reported only faults
+that they could show with a failing case. A first round found DR-01 to DR-15 and a
+second round of the revised plan found SR-1 to SR-6. Every fault was fixed in the plan,
+and no requirement was eased. The last column names the bench run or physical run that
+covers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - I1 needs the state, candidate and commit groups in one cycle. With each group
+       taking turns on its own, one cycle in which resume is idle while dispatch reads
+       puts the intake's turns on the state and candidate groups in opposite phases, and
+       the intake waits as long as both other sides stay busy.
+     - high
+     - A fixed two-phase schedule. In even cycles intake writes state, commit and
+       candidate and dispatch reads links. In odd cycles resume reads state and commit,
+       dispatch reads candidates and intake writes links.
+     - workload (both intervals at 2500 ps with dispatch and resume busy)
+   * - DR-02
+     - In the latency case the return unit's gate is off when the verdict arrives.
+       ``verdict_ready`` is a flop that holds 1 and the skid buffer inside the gated unit
+       never clocks, so the batch is never resumed.
+     - high
+     - Port skid buffers and ready flops sit outside the unit gates, on leaf gates
+       enabled by valid and ready, and each unit's enable follows its skid occupancy.
+     - latency, quarter (every accepted transfer is retired)
+   * - DR-03
+     - The kit's SRAM models OR each write into the old word. A reused slot reads back
+       the OR of old and new data, the arrays start unknown, and March C- fails good
+       macros.
+     - high
+     - The project's own models for all four macro types, with plain overwrite, used in
+       every simulation and named for sign-off.
+     - workload (scoreboard on reused slots), bist (pass on good memories)
+   * - DR-04
+     - The lane row is written after the walk, about 64 cycles after the header at full
+       load. A verdict for lanes 0 to 15 at cycle 40 reads the previous batch's row and
+       resumes 16 unrelated rays.
+     - medium
+     - A lane's outstanding bit is set as its beat leaves, R1 takes the row from the row
+       register until the lane map holds it, and a verdict naming an unsent lane is an
+       error.
+     - random (lanes returned before the last beat), errors (a lane not yet sent)
+   * - DR-05
+     - With intake offered in every cycle after reset, the look-ahead search offers
+       slot 0 again before its free bit clears, and two rays share slot 0.
+     - medium
+     - The search masks out the slot being taken, and intake writes only in even cycles.
+     - core_reset and workload (intake from the first permitted cycle, every resumed
+       state checked)
+   * - DR-06
+     - A core reset alone restarts credits at zero with no grant, a verdict for the old
+       batch 0 matches the new batch 0, and the pass-through stages drop about 20 beats.
+     - high
+     - ``rst_n`` is the reset of the whole core domain, so the scheduler grants its
+       depth after it. Credits and verdicts are ignored in reset, a generation bit
+       travels in beats and verdicts, and the pass-through stages have no reset.
+     - core_reset (mid-traffic, a stale verdict of the old generation, the bus flowing,
+       a transfer in the first cycle after the reset)
+   * - DR-07
+     - A memory test started with rays held leaves zeros in every macro while the free
+       map and bin table keep their values. Walks and verdicts read zero links and rows,
+       rays are lost or duplicated, and slots leak.
+     - high
+     - A start is accepted only with no slot held and no batch in flight, and otherwise
+       sets ``BIST_REFUSED``.
+     - bist (start refused while busy, pass on good memories, an injected fault found)
+   * - DR-08
+     - With every ray a new material, the 64 bins fill in 128 cycles. The next ray finds
+       no bin, and the intake waits until bin 0 ages out at cycle 256.
+     - medium
+     - A miss with no free bin closes the oldest open bin at once, provided no closed
+       bin is waiting.
+     - limits (more materials than bins, a bound on the intake interval)
+   * - DR-09
+     - A lane with the reserved code stays outstanding for ever and leaks its slot. A
+       duplicate verdict after the batch ID is reused resumes the new batch's rays with
+       old verdicts.
+     - medium
+     - The reserved code retires the lane as ignore with a sticky error, the generation
+       bit rejects old verdicts, and the check in R3 sees the update of the verdict ahead
+       of it.
+     - errors (reserved code, wrong generation, duplicate lanes, unknown batch)
+   * - DR-10
+     - At quarter load the intake's gate is off when ``rst_n`` is asserted. Its free map
+       keeps 60 held slots that nothing will free, and a skid entry can enter as a
+       phantom ray.
+     - medium
+     - Every gate enable is forced on while the synchronized reset is asserted, and the
+       interface states the shortest reset.
+     - core_reset (started from quarter load, all 256 slots free after it)
+   * - DR-11
+     - The fault of DR-01 seen from the budget. Every cycle in which the state banks
+       stand idle is lost for good, so the rate falls below one ray every two cycles.
+     - high
+     - As DR-01.
+     - as DR-01
+   * - DR-12
+     - The kit's Liberty charges 1.345 pJ on every macro clock edge whatever the chip
+       enable does, about 20 mW for nine macros at 800 MHz with leakage. Even with no
+       standard-cell power the quarter-load ratio is then 41%.
+     - high
+     - Each wrapper gates its macro's clock with the access enable. The macro figures
+       stay in the IR-drop analysis, because the requirement assumes every macro
+       selected in every cycle, and the reported drop is then conservative.
+     - routed power (quarter and full load from bench activity on the routed netlist)
+   * - DR-13
+     - With one resume output register, a read may issue only when that register frees,
+       so the 450 ps input ``resume_ready`` drives the chip enables of the state and
+       commit banks with about 710 ps left for about 780 ps of path.
+     - high
+     - A two-entry output queue, with M1 issued against a registered count of free
+       entries.
+     - placed timing (no path from ``resume_ready`` to a macro pin), random
+       (``resume_ready`` toggled at random)
+   * - DR-14
+     - The logic budget was taken as 1.1 ns. After SDFH clock to output, setup, skew
+       and clock OCV about 0.97 ns is left, and about 0.85 ns into a gate enable, which
+       the bin allocate path of about 0.84 ns nearly fills.
+     - medium
+     - Those budgets in the plan, and the large tables behind one gate each on a
+       registered stage-valid bit with data enables inside.
+     - placed timing (SS within 5% of the period, gate-enable paths reported)
+   * - DR-15
+     - The cell estimate left out hold buffers, the clock tree and its gates, about
+       9,500 cells added after synthesis, so sizing ``NUM_BINS`` from the synthesized
+       count alone pushes it towards 96.
+     - medium
+     - ``NUM_BINS`` is set from the expected placed count, so synthesis near 40,000
+       cells is the likely aim.
+     - synthesis and placement runs (both cell counts and the choice of ``NUM_BINS`` in
+       the runs record)
+   * - SR-1
+     - Lane 0 of a batch is sent and the credits run out. Its verdict clears the only
+       outstanding bit, and the batch ID is freed while lanes are still to be sent.
+     - high
+     - An all-sent bit for each batch. The ID is freed only when every lane has been
+       sent and none is outstanding.
+     - random (early partial verdicts under credit starvation), limits
+   * - SR-2
+     - Return reads win ties with the lane map write, so once a batch is no longer being
+       sent a verdict can read its row before the write and get a stale row.
+     - high
+     - The lane map write wins the tie and the verdict waits a cycle. The row register
+       serves the batch until the write is done and is not loaded again before then.
+     - random
+   * - SR-3
+     - Credits returned while dispatch sleeps are lost, because the credit counter sits
+       behind the unit gate. Over long idle periods the unit runs out of credits for
+       good.
+     - high
+     - The credit counter sits outside the unit gate, on a leaf gate enabled by
+       ``dispatch_credit`` or a beat.
+     - quarter and limits (credits returned during long idle periods)
+   * - SR-4
+     - A bin that closes whenever the slots run out holds one lane. One batch ID then
+       carries one ray a round trip of about 134 cycles, so 64 IDs carry 0.48 rays a
+       cycle, below the 0.5 of the intake, and the batches stay at one lane.
+     - high
+     - With every slot held, a bin closes only if no closed bin waits, no batch is in
+       flight and no slot waits for resume. With every bin in use, one closes only if no
+       closed bin waits.
+     - limits (slots used up, then recovery of throughput and batch size)
+   * - SR-5
+     - The scheduler, leaving the shared reset, can return its first credits before the
+       unit's own synchronized reset is released, and they are lost.
+     - medium
+     - The interface requires the first credit and verdict no earlier than the eighth
+       rising edge of ``clk`` after ``rst_n`` rises.
+     - core_reset (a credit in the first permitted cycle)
+   * - SR-6
+     - A memory test can start while an accepted ray is on its way from the skid buffer
+       into a slot, so the test overwrites a ray that the start check did not see.
+     - medium
+     - On a start the unit stops moving rays out of the skid buffer, and one cycle later
+       checks that I1, the slots and the batches are empty.
+     - bist
