@@ -202,7 +202,9 @@ Sustained rates
 ~~~~~~~~~~~~~~~
 
 The unit takes at most one ray every two cycles on intake and gives at most one ray
-every two cycles on resume, because spill and restore share the state banks. With
+every two cycles on resume, because spill and restore share the state banks. The
+intake and verdict ports each have a two-entry skid buffer, so with every slot held
+the unit still takes up to two more rays before ``intake_ready`` falls. With
 intake offered in every cycle, shaders that answer and ``resume_ready`` held at 1, the
 mean interval between intake transfers and between resume transfers is two cycles
 (2500 ps at 800 MHz).
@@ -353,8 +355,11 @@ Verdict payload (``verdict_data``, 104 bits)
      - verdict code for lane n in bits 41+2n:40+2n: 0 ignore, 1 accept, 2 terminate,
        3 reserved
 
-A verdict may name any lanes of a batch whose lane beats have been sent, in any order
-and in any number of verdicts, but names each lane once. The unit retires each lane that
+A verdict may name any lanes of a batch whose lane beats were sent before the cycle of
+the verdict transfer, in any order and in any number of verdicts, but names each lane
+once. Each verdict is judged against the state of the unit at its transfer: the batch
+ID must be in flight with the verdict's generation at that edge, and each lane named
+must have been sent by then and not yet retired. The unit retires each lane that
 a verdict names, and resumes its ray with the lane's verdict code. The verdict codes of
 lanes not in the mask are ignored.
 
@@ -370,14 +375,14 @@ sticky bit in ``ERROR``.
    * - case
      - outcome
      - bit
-   * - batch ID not in flight
+   * - batch ID not in flight at the verdict transfer
      - verdict dropped
      - ``VERDICT_NOT_IN_FLIGHT``
-   * - generation differs from the batch ID's current one
+   * - generation differs from the batch ID's current one at the verdict transfer
      - verdict dropped
      - ``VERDICT_GENERATION``
-   * - a lane that is not outstanding (retired already, or not sent yet, or beyond the
-       lane count)
+   * - a lane that is not outstanding (retired already, not sent before the verdict
+       transfer, or beyond the lane count)
      - that lane ignored, the other lanes of the verdict retired
      - ``VERDICT_LANE``
    * - reserved verdict code on an outstanding lane
@@ -536,7 +541,9 @@ Register port reset (``reg_rst_n``) alone:
 
 - ``reg_ack`` goes low and a request in progress is abandoned without an acknowledge.
   A write that had reached the core before the reset takes effect; one that had not is
-  lost. Start a new request after the reset.
+  lost. Start a new request after the reset. A request may start at the first
+  ``reg_clk`` edge after ``reg_rst_n`` rises, and it is acknowledged once the port has
+  left its reset.
 - The core and all its traffic go on unchanged.
 
 The unit takes a transfer in the first cycle in which its ``ready`` is 1 after a reset.
@@ -567,7 +574,8 @@ Where requests meet
      - the new batch takes another free ID, or waits a cycle
    * - batch ID
      - a verdict for lanes of a batch still being sent
-     - lanes already sent are retired, others count as not outstanding
+     - lanes sent before the verdict transfer are retired; the others count as not
+       outstanding, even if their beats leave while the verdict waits in the skid buffer
    * - batch ID
      - two verdicts for one batch in successive cycles
      - the second is checked against the outstanding lanes left by the first
