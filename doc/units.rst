@@ -5,7 +5,8 @@ The top ``sutlej_hbu`` holds the units below and only wires them together. Every
 signal is on ``clk`` unless it says otherwise. ``phase_odd`` is 0 in even cycles and 1
 in odd cycles, and is 0 in the first cycle after the core reset. ``rst`` is the
 synchronized core reset, active high, which every unit on ``clk`` uses as a synchronous
-reset. ``reg_rst`` is the synchronized register port reset on ``reg_clk``.
+reset. ``reg_rst`` is the synchronized register port reset on ``reg_clk``. Every unit
+that holds a clock gate also takes ``scan_en``, which opens its gates in scan shift.
 
 Instances
 ---------
@@ -40,14 +41,19 @@ Instances
      - ray tag table, ready pick, M1 read, merge, two-entry output queue
    * - ``u_regs``
      - ``hbu_regs``
-     - register port, its crossing, and the registers on ``clk``
+     - register port, its crossing, and the registers on ``clk``. The request level
+       crosses to ``clk`` in ``u_request_sync`` and the acknowledge level back in
+       ``u_ack_sync`` (``hbu_sync``, two flops without reset). The held command
+       (``port_write``, ``port_addr``, ``port_wdata``) is taken into ``command_*`` on a
+       gate enabled from ``u_request_sync``, and the held read value ``read_hold`` into
+       ``reg_rdata`` on a gate enabled from ``u_ack_sync``.
    * - ``u_bist``
      - ``hbu_bist``
      - March C- over the nine macros, start handshake
    * - ``u_tex_pipe``
      - ``hbu_tex_pipe``
-     - two pass-through stages, ``u_stage1`` by the west edge and ``u_stage2`` by the
-       east edge
+     - two pass-through stages (``hbu_tex_stage``), ``u_stage1`` by the west edge and
+       ``u_stage2`` by the east edge
 
 Macros
 ------
@@ -207,8 +213,18 @@ Signals between units
      - state and commit read on an odd cycle (M1), data in the next cycle (M2)
    * - ``lookup_valid``, ``lookup_material[15:0]``
      - intake
+     - binning, resume
+     - a ray is offered to I1 in this even cycle. ``lookup_valid`` is the I1
+       stage-valid flop masked by ``bist_hold`` and ``bist_active`` and opens the bin
+       table gates. ``lookup_material`` comes from the skid head. ``lookup_valid`` is 1
+       whenever ``lookup_fire`` is 1
+   * - ``lookup_hint``
      - binning
-     - a ray is offered to I1 in this even cycle (combinational, from the skid head)
+     - intake
+     - 1 when the skid head hit an open bin in the cycle before or a free bin is
+       waiting, both taken from flops. The banks are written only when it is 1, so
+       the bin compare never reaches a macro clock gate. A write without
+       ``lookup_fire`` lands in a free slot
    * - ``lookup_accept``
      - binning
      - intake
@@ -221,15 +237,16 @@ Signals between units
      - intake
      - resume
      - ray tag (11:0) and ``end_on_first_hit`` (12), written at ``lookup_slot`` on
-       ``lookup_fire``
+       ``lookup_fire``. Resume registers both on ``lookup_valid`` and writes its tag
+       table one cycle later.
    * - ``slots_full``
      - intake
      - binning
-     - every slot is held
+     - every slot is held (bit 8 of ``slots_held``)
    * - ``pipe_busy``
      - intake
      - BIST
-     - a ray is in I1 or I2
+     - a ray is in I2. No ray enters I1 while ``bist_hold`` is 1
    * - ``slots_held[8:0]``
      - intake
      - registers, BIST
@@ -242,7 +259,8 @@ Signals between units
        ``bin_take_count[5:0]``, ``bin_take_material[15:0]``
      - dispatch, binning
      - binning, dispatch
-     - a closed bin is offered from registers; ``bin_take`` takes it and frees its entry
+     - a closed bin is offered from registers; ``bin_take`` takes it in an even cycle
+       and frees its entry
    * - ``bins_in_use[6:0]``
      - binning
      - registers
@@ -250,24 +268,30 @@ Signals between units
    * - ``batch_any_in_flight``, ``batches_in_flight[6:0]``
      - dispatch
      - binning, registers, BIST
-     - batch IDs in flight
+     - batch IDs in flight. ``batch_any_in_flight`` is also 1 from the take of a bin
+       until its header leaves
    * - ``batch_in_flight[63:0]``, ``batch_generation[63:0]``
      - dispatch
      - return
-     - per batch ID: in flight, current generation
+     - per batch ID: in flight, current generation. Both change at the edge that puts
+       the header on the port, so an ID is in flight from its header's cycle
    * - ``batch_retire``, ``batch_retire_id[5:0]``
      - return
      - dispatch
-     - last lane of the batch retired (R3); the ID is free
+     - last lane of the batch retired, in the R3 cycle itself. Dispatch frees the ID
+       and clears its in-flight bit at the edge that ends that cycle.
    * - ``lane_sent``, ``lane_sent_batch[5:0]``, ``lane_sent_lane[4:0]``,
        ``lane_sent_last``
      - dispatch
      - return
-     - a lane beat is on the dispatch port in this cycle
+     - a lane beat is on the dispatch port in this cycle, from the beat register
    * - ``row_valid``, ``row_batch[5:0]``, ``row_slots[255:0]``
      - dispatch
      - return
-     - the lane row of the batch being sent, valid until its lane map write is done
+     - the lane row of the batch being sent, valid until its lane map write is done.
+       The register is claimed at the end of the cycle in which the batch's header is
+       on the port, which is never before the previous row's write, and a lane's slot
+       is placed as its beat is loaded
    * - ``row_write``
      - dispatch
      - return
@@ -276,11 +300,14 @@ Signals between units
    * - ``slot_ready[255:0]``, ``slot_verdict[511:0]``
      - return
      - resume, binning
-     - slot table: ray waits for resume, and its 2-bit verdict
+     - slot table: the ray waits for resume, and its verdict in two bits (1 accept, 2
+       terminate, 3 ignore or the reserved code, 0 while no verdict waits). A slot is
+       ready when either bit is set, and both clear together.
    * - ``slot_pick``, ``slot_pick_id[7:0]``
      - resume
      - return
-     - M0 picked the slot; its ready bit clears
+     - from a flop, in the cycle after M0 picked the slot. The slot's ready bit clears
+       at the end of that cycle.
    * - ``credit_count[7:0]``
      - dispatch
      - registers
@@ -290,22 +317,34 @@ Signals between units
      - binning
      - ``AGE_LIMIT``
    * - ``error_set[6:0]``
-     - units
+     - return, dispatch, BIST
      - registers
-     - one-cycle pulses that set ``ERROR`` bits
+     - one-cycle pulses that set ``ERROR`` bits. Each unit drives its own bits and 0
+       elsewhere. The top takes bits 3:0 from return (one cycle after R3), 4 from
+       dispatch and 5 from BIST, and the registers set bit 6 themselves.
    * - ``bist_start``
      - registers
      - BIST
      - one-cycle pulse, bit 0 of a write to ``BIST``
    * - ``bist_hold``
      - BIST
-     - intake
-     - stop moving rays out of the intake skid buffer
+     - intake, return
+     - stop moving rays out of the intake skid buffer, and hold ``verdict_ready`` at 0
    * - ``bist_active``
      - BIST
-     - all
+     - intake, state store, dispatch, return
      - the memory test owns the macros; functional readies are 0
    * - ``bist_status[31:0]``
      - BIST
      - registers
      - read value of ``BIST``
+   * - ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_check``,
+       ``bist_expect``
+     - BIST
+     - state store, return
+     - one March operation for all nine wrappers, and the check of the read one cycle
+       earlier, as under Wrappers
+   * - ``bist_mismatch[8:0]``
+     - state store (7:0), return (8)
+     - BIST
+     - each wrapper's ``bist_mismatch``, bit n for BIST index n

@@ -1,0 +1,65 @@
+// 256x128 SRAM model
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hbu_fault_pkg::*;
+
+  logic [127:0] memory [256];
+  realtime      rise_time;
+  int unsigned  edge_count;
+
+  // Apply the fault hook to a read word
+  function automatic logic [127:0] read_word(logic [7:0] address);
+    logic [127:0] word;
+    word = memory[address];
+    if (stuck_macro == "fakeram_256x128" && int'(address) == stuck_address) begin
+      word[stuck_bit] = stuck_value;
+    end
+    return word;
+  endfunction
+
+  // Spoil the read data half a cycle into the cycle after the read. The wrapper
+  // gates this clock, so no later edge arrives to do it.
+  task automatic expire(int unsigned count);
+    realtime high_time;
+    @(negedge clk);
+    high_time = $realtime - rise_time;
+    #(1.5 * high_time);
+    if (edge_count == count) begin
+      rd_out = 'x;
+    end
+  endtask
+
+  // Write, read or corrupt on a rising edge
+  always @(posedge clk) begin
+    rise_time <= $realtime;
+    edge_count <= edge_count + 1;
+    if (ce_in === 1'b0) begin
+      rd_out <= 'x;
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+      rd_out <= read_word(addr_in);
+      fork
+        expire(edge_count + 1);
+      join_none
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else begin
+      $display("%m: unknown control at %t, contents lost", $realtime);
+      for (int i = 0; i < 256; i++) begin
+        memory[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
