@@ -38,7 +38,6 @@ module hbu_resume (
 
   // M0
   logic         pick_clk;
-  logic [255:0] candidates;
   logic [255:0] upper;
   logic [255:0] above_last;
   logic         any_ready;
@@ -49,6 +48,7 @@ module hbu_resume (
   logic         m0_valid;
   logic         m0_fresh;
   logic [7:0]   m0_slot;
+  logic [7:0]   last_pick;
   logic [1:0]   m0_code;
   logic [1:0]   picked_code;
 
@@ -134,21 +134,21 @@ module hbu_resume (
     end
   end
 
-  // M0: pick a ready slot round robin from the last pick, leaving out the slot
-  // already held in M0, whose ready bit clears a cycle after the pick
+  // M0: pick a ready slot round robin, in even cycles only. M1 reads in odd cycles,
+  // so this costs no latency, and the picked slot's ready bit has cleared by the
+  // next pick, so no mask is needed for it.
   always_comb begin
     for (int slot = 0; slot < 256; slot++) begin
-      candidates[slot] = slot_ready[slot] & ~(m0_valid && m0_slot == 8'(slot));
-      above_last[slot] = 8'(slot) > m0_slot;
+      above_last[slot] = 8'(slot) > last_pick;
     end
   end
 
-  assign upper = candidates & above_last;
-  assign any_ready = |candidates;
+  assign upper = slot_ready & above_last;
+  assign any_ready = |slot_ready;
   assign upper_found = |upper;
   assign upper_slot = lowest_of_256(upper);
-  assign lower_slot = lowest_of_256(candidates);
-  assign pick_load = any_ready & (~m0_valid | m1_issue);
+  assign lower_slot = lowest_of_256(slot_ready);
+  assign pick_load = any_ready & ~phase_odd & ~m0_valid;
 
   hbu_clock_gate u_pick_gate (
     .clk         (clk),
@@ -161,13 +161,19 @@ module hbu_resume (
     if (rst) begin
       m0_valid <= 1'b0;
       m0_fresh <= 1'b0;
-      m0_slot <= '0;
+      last_pick <= '0;
     end else begin
       m0_valid <= pick_load | (m0_valid & ~m1_issue);
       m0_fresh <= pick_load;
-      if (pick_load) begin
-        m0_slot <= upper_found ? upper_slot : lower_slot;
+      if (m0_fresh) begin
+        last_pick <= m0_slot;
       end
+    end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    if (pick_load) begin
+      m0_slot <= upper_found ? upper_slot : lower_slot;
     end
   end
 
