@@ -423,7 +423,7 @@ nothing. Both set ``REG_ADDRESS`` in ``ERROR``.
      - ``ID``
      - RO
      - 0x484255nn
-     - 31:8 0x484255, 7:0 the number of bins (64)
+     - 31:8 0x484255, 7:0 the number of bins (32)
    * - 0x04
      - ``AGE_LIMIT``
      - RW

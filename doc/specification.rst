@@ -414,7 +414,7 @@ Sizes
      - 32
      - the shader interface (lane mask of 32 bits)
    * - bins, ``NUM_BINS``
-     - 64, accepted 32 to 96
+     - 32, accepted 32 to 96
      - set from the cell count, below
    * - credits
      - 0 to 255

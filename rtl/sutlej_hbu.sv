@@ -1,6 +1,6 @@
 // Sutlej-HBU top
 module sutlej_hbu #(
-  parameter int NUM_BINS = 64
+  parameter int NUM_BINS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@ package hbu_tb_pkg;
   localparam int SLOTS = 256;
   localparam int BATCH_IDS = 64;
   localparam int MAX_LANES = 32;
-  localparam int DOCUMENTED_BINS = 64;
+  localparam int DOCUMENTED_BINS = 32;
   localparam logic [23:0] ID_PREFIX = 24'h484255;
 
   // Register addresses
