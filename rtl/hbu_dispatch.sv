@@ -292,14 +292,19 @@ module hbu_dispatch (
     end
   end
 
+  // Register each credit before it is counted, so that the port ends on one flop.
+  // Credits are ignored in reset.
+  always_ff @(posedge clk) begin
+    credit_in <= dispatch_credit & ~rst;
+  end
+
   // Credit counter on its own leaf gate, so that credits returned while the unit
-  // sleeps or the memory test runs are counted. Credits are ignored in reset.
-  assign credit_in = dispatch_credit & ~rst;
+  // sleeps or the memory test runs are counted
   assign credit_overflow = credit_in & ~consume & (credit_count == 8'hFF);
 
   hbu_clock_gate u_credit_gate (
     .clk         (clk),
-    .enable      (dispatch_credit | consume | rst),
+    .enable      (credit_in | consume | rst),
     .test_enable (scan_en),
     .gated_clk   (credit_clk)
   );

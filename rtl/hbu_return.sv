@@ -55,31 +55,47 @@ module hbu_return (
   localparam int ALL_SENT = 105;
   localparam int SENDING = 106;
   localparam int SENT_COUNT = 107;
+  localparam int JUDGEMENT = ENTRY - IN_FLIGHT;
 
   // Verdict skid
-  logic             push;
-  logic             pop;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [1:0]       occupancy;
-  logic [1:0]       occupancy_next;
-  logic             entry0_clk;
-  logic             entry1_clk;
-  logic [ENTRY-1:0] judged;
-  logic [ENTRY-1:0] entry0;
-  logic [ENTRY-1:0] entry1;
-  logic [ENTRY-1:0] head;
-  logic             entry0_retired;
-  logic             entry1_retired;
-  logic             head_in_flight;
-  logic             head_valid;
+  logic                 push;
+  logic                 pop;
+  logic                 write_pointer;
+  logic                 read_pointer;
+  logic [1:0]           occupancy;
+  logic [1:0]           occupancy_next;
+  logic                 entry0_clk;
+  logic                 entry1_clk;
+  logic [IN_FLIGHT-1:0] offered;
+  logic [IN_FLIGHT-1:0] entry0;
+  logic [IN_FLIGHT-1:0] entry1;
+  logic                 entry0_retired;
+  logic                 entry1_retired;
+  logic [ENTRY-1:0]     head;
+  logic                 head_in_flight;
+  logic                 head_valid;
 
-  // Batch state at the transfer
-  logic [5:0]       offered_batch;
-  logic             sending_open;
-  logic [5:0]       sending_batch;
-  logic [5:0]       sending_count;
-  logic [63:0]      all_sent;
+  // Judgement in the cycle after the transfer
+  logic                 judging;
+  logic                 judgement0_clk;
+  logic                 judgement1_clk;
+  logic [5:0]           judged_batch;
+  logic [JUDGEMENT-1:0] judgement;
+  logic [JUDGEMENT-1:0] judgement0;
+  logic [JUDGEMENT-1:0] judgement1;
+  logic [JUDGEMENT-1:0] head_judgement;
+
+  // Batch state of the cycle before
+  logic                 in_flight_changed;
+  logic                 dispatch_copy_clk;
+  logic [63:0]          in_flight_copy;
+  logic [63:0]          generation_copy;
+  logic                 table_changed;
+  logic                 table_copy_clk;
+  logic [63:0]          all_sent_copy;
+  logic                 sending_open_copy;
+  logic [5:0]           sending_batch_copy;
+  logic [5:0]           sending_count_copy;
 
   // R1
   logic             unit_enable;
@@ -127,15 +143,21 @@ module hbu_return (
   // Batch and slot tables
   logic             batch_table_clk;
   logic             slot_table_clk;
+  logic             sending_open;
+  logic [5:0]       sending_batch;
+  logic [5:0]       sending_count;
+  logic [63:0]      all_sent;
   logic [31:0]      outstanding [64];
   logic [31:0]      sent_lane_bit;
   logic [63:0]      last_sent_bit;
   logic [63:0]      retired_bit;
   logic [511:0]     slot_marks;
 
-  // Move the transfer into the skid, each entry on its own leaf gate
+  // Move the transfer into the skid, each entry on its own leaf gate. Only the
+  // verdict itself is written, so the port drives no batch state multiplexer.
   assign push = verdict_valid & verdict_ready;
   assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
+  assign offered = {verdict_data[103:40], verdict_data[39:8], verdict_data[6:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,6 +165,7 @@ module hbu_return (
       read_pointer <= 1'b0;
       occupancy <= 2'd0;
       verdict_ready <= 1'b0;
+      judging <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= ~write_pointer;
@@ -152,30 +175,9 @@ module hbu_return (
       end
       occupancy <= occupancy_next;
       verdict_ready <= ~occupancy_next[1] & ~bist_hold & ~bist_active;
+      judging <= push;
     end
   end
-
-  // A batch is out of flight from the transfer of the verdict that retires it, so a
-  // verdict that meets that one's retirement anywhere behind it counts as not in
-  // flight.
-  function automatic logic retiring(input logic [5:0] batch);
-    retiring = batch_retire & (batch_retire_id == batch);
-  endfunction
-
-  // Record the batch's state at the transfer, each field through one multiplexer
-  // only, since the verdict arrives late in the cycle. A lane counts as sent if its
-  // beat left in an earlier cycle, so a lane whose beat leaves while the verdict
-  // waits is still not outstanding for it.
-  assign offered_batch = verdict_data[5:0];
-
-  assign judged[GENERATION:BATCH] = verdict_data[6:0];
-  assign judged[CODES-1:MASK] = verdict_data[39:8];
-  assign judged[IN_FLIGHT-1:CODES] = verdict_data[103:40];
-  assign judged[IN_FLIGHT] = batch_in_flight[offered_batch];
-  assign judged[CURRENT_GENERATION] = batch_generation[offered_batch];
-  assign judged[ALL_SENT] = all_sent[offered_batch];
-  assign judged[SENDING] = sending_open & (sending_batch == offered_batch);
-  assign judged[ENTRY-1:SENT_COUNT] = sending_count;
 
   hbu_clock_gate u_entry0_gate (
     .clk         (clk),
@@ -192,24 +194,112 @@ module hbu_return (
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0 <= judged;
+    entry0 <= offered;
   end
 
   always_ff @(posedge entry1_clk) begin
-    entry1 <= judged;
+    entry1 <= offered;
   end
+
+  // A batch is out of flight from the transfer of the verdict that retires it, so a
+  // verdict that meets that one's retirement anywhere behind it counts as not in
+  // flight.
+  function automatic logic retiring(input logic [5:0] batch);
+    retiring = batch_retire & (batch_retire_id == batch);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry0_retired <= 1'b0;
       entry1_retired <= 1'b0;
     end else begin
-      entry0_retired <= (push & ~write_pointer) ? retiring(offered_batch) : entry0_retired | retiring(entry0[GENERATION-1:BATCH]);
-      entry1_retired <= (push & write_pointer) ? retiring(offered_batch) : entry1_retired | retiring(entry1[GENERATION-1:BATCH]);
+      entry0_retired <= (push & ~write_pointer) ? retiring(offered[GENERATION-1:BATCH]) : entry0_retired | retiring(entry0[GENERATION-1:BATCH]);
+      entry1_retired <= (push & write_pointer) ? retiring(offered[GENERATION-1:BATCH]) : entry1_retired | retiring(entry1[GENERATION-1:BATCH]);
     end
   end
 
-  assign head = read_pointer ? entry1 : entry0;
+  // Copy the batch state of each cycle into the next. Dispatch's bits are copied
+  // when they differ from the copy. A header flips a generation bit only as it
+  // raises the in-flight bit, so the in-flight bits alone show the change.
+  assign in_flight_changed = batch_in_flight != in_flight_copy;
+
+  hbu_clock_gate u_dispatch_copy_gate (
+    .clk         (clk),
+    .enable      (rst | in_flight_changed),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_copy_clk)
+  );
+
+  always_ff @(posedge dispatch_copy_clk) begin
+    in_flight_copy <= batch_in_flight;
+    generation_copy <= batch_generation;
+  end
+
+  // Follow the batch table one cycle behind its own gate
+  always_ff @(posedge clk) begin
+    table_changed <= rst | lane_sent | r3_valid;
+  end
+
+  hbu_clock_gate u_table_copy_gate (
+    .clk         (clk),
+    .enable      (rst | table_changed),
+    .test_enable (scan_en),
+    .gated_clk   (table_copy_clk)
+  );
+
+  always_ff @(posedge table_copy_clk) begin
+    all_sent_copy <= all_sent;
+    sending_open_copy <= sending_open;
+    sending_batch_copy <= sending_batch;
+    sending_count_copy <= sending_count;
+  end
+
+  // Judge the verdict pushed in the cycle before, against copies that now hold the
+  // state at its transfer. A lane counts as sent if its beat left before the
+  // transfer, so a lane whose beat leaves while the verdict waits is still not
+  // outstanding for it.
+  assign judged_batch = write_pointer ? entry0[GENERATION-1:BATCH] : entry1[GENERATION-1:BATCH];
+
+  assign judgement = {sending_count_copy,
+                      sending_open_copy & (sending_batch_copy == judged_batch),
+                      all_sent_copy[judged_batch],
+                      generation_copy[judged_batch],
+                      in_flight_copy[judged_batch]};
+
+  hbu_clock_gate u_judgement0_gate (
+    .clk         (clk),
+    .enable      (judging & write_pointer),
+    .test_enable (scan_en),
+    .gated_clk   (judgement0_clk)
+  );
+
+  hbu_clock_gate u_judgement1_gate (
+    .clk         (clk),
+    .enable      (judging & ~write_pointer),
+    .test_enable (scan_en),
+    .gated_clk   (judgement1_clk)
+  );
+
+  always_ff @(posedge judgement0_clk) begin
+    judgement0 <= judgement;
+  end
+
+  always_ff @(posedge judgement1_clk) begin
+    judgement1 <= judgement;
+  end
+
+  // A head pushed in the cycle before takes its judgement as it is made
+  always_comb begin
+    if (judging && read_pointer != write_pointer) begin
+      head_judgement = judgement;
+    end else if (read_pointer) begin
+      head_judgement = judgement1;
+    end else begin
+      head_judgement = judgement0;
+    end
+  end
+
+  assign head = {head_judgement, read_pointer ? entry1 : entry0};
   assign head_in_flight = head[IN_FLIGHT] & ~(read_pointer ? entry1_retired : entry0_retired);
   assign head_valid = occupancy != 2'd0;
 
