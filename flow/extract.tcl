@@ -1,0 +1,24 @@
+# Parasitics, abstract and constraints
+set flow_dir $::env(FLOW_DIR)
+set views_dir $::env(VIEWS_DIR)
+set top $::env(TOP)
+file mkdir $views_dir
+read_db $flow_dir/final.odb
+
+# Extract with the platform's rules
+# The routed database and DEF are written before this, since extraction drops
+# the router's patches from the session's database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views_dir/$top.spef
+puts "extract: wrote $views_dir/$top.spef"
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+puts "extract: wrote $views_dir/$top.lef"
+
+# Copy the constraints by mode
+foreach mode {func shift} {
+  file copy -force constraints/$mode.sdc $views_dir/${top}_$mode.sdc
+  puts "extract: wrote $views_dir/${top}_$mode.sdc"
+}
