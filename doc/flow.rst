@@ -250,7 +250,8 @@ add about 9,500 cells that synthesis does not have, counted at the area of
 
 21,054 um2 over 0.52 is 40,488 um2, a side of 201.2 um, which rounds up to 203.04 um
 (94 x 2.16). The die adds a 2.16 um margin on each side and is 207.36 um square.
-The size follows the RTL until RTL freeze, when it is fixed.
+The size follows the RTL until RTL freeze. Then set ``CORE_SIDE`` in
+``flow/settings.py`` to fix it.
 
 Macro margins
 ~~~~~~~~~~~~~

@@ -198,9 +198,11 @@ one lane every two cycles even with one-lane batches.
 
 Every beat uses one credit, taken when the beat is loaded. Without a credit the walk
 stops and goes on at the next cycle of the right phase. The unit holds no credits after
-a core reset. The credit counter is 8 bits and saturates at 255. It sits outside the
-unit gate of dispatch, on a leaf gate enabled by ``dispatch_credit`` or a beat, so
-credits returned while dispatch sleeps are counted.
+a core reset. The credit counter is 8 bits and saturates at 255. ``dispatch_credit``
+arrives 650 ps into the cycle, so it is registered first and counted in the next
+cycle. The counter sits outside the unit gate of dispatch, on a leaf gate enabled by
+the registered credit or a beat, so credits returned while dispatch sleeps are
+counted.
 
 As each lane beat leaves, the lane's outstanding bit is set and the lane's slot is
 placed in the row register at the lane's position. The last beat sets the batch's
@@ -221,7 +223,10 @@ the slot table, in which every slot has a ready bit and a 2-bit verdict.
    * - stage
      - action
    * - R0
-     - the verdict transfer writes the two-entry skid buffer
+     - the verdict transfer writes the raw verdict into the two-entry skid buffer. In
+       the next cycle the batch's in-flight bit, generation, all-sent bit and lanes sent
+       are recorded with it, read from a copy of the batch state that lags by one cycle
+       and so holds the state at the transfer
    * - R1
      - the batch ID of the buffer's head selects its lane row, from the row register
        while that register holds the batch's row, otherwise by a lane map read. A read
@@ -233,8 +238,13 @@ the slot table, in which every slot has a ready bit and a 2-bit verdict.
        its outstanding bit and marks its slot ready with the lane's verdict, and the
        batch ID is freed when its all-sent bit is set and no lane is outstanding
 
-The check in R3 sees the update made by the verdict one cycle ahead of it, so two
-verdicts for one batch in successive cycles are handled in order. Errors are decided in
+Each verdict is judged against the state at its transfer, so a lane whose beat leaves
+while the verdict waits in the skid buffer is not retired by it. The verdict port
+arrives 650 ps into the cycle, which leaves no time for the 64-way selects of that
+judgement, so the judgement is made a cycle later from the lagging copy. R2 registers a
+copy of the batch's outstanding mask as it will stand in R3, so the check in R3 sees
+the update made by the verdict one cycle ahead of it and two verdicts for one batch in
+successive cycles are handled in order. Errors are decided in
 R3 and never touch another slot or batch. The interface page lists them.
 
 The batch ID is freed only when every lane has been sent and none is outstanding. A
@@ -254,18 +264,19 @@ Resume merge
    * - stage
      - action
    * - M0
-     - one ready slot is picked out of 256, its ray tag and flag are read, and both are
+     - in an even cycle one ready slot is picked out of 256, round robin, and
        registered. The slot's ready bit clears.
    * - M1
      - in the next odd cycle the state banks and the commit bank are read at the slot,
-       if the output queue has room by a registered count
+       and the ray tag and flag are read from the tag table, if the output queue has
+       room by its own valid flops
    * - M2
      - the read data is merged with the verdict into the two-entry output queue, and the
        slot is freed
 
 ``resume_valid`` and ``resume_data`` come from the head of the output queue. M1 is
-issued against a registered count of free queue entries, which includes the reads still
-in M1 and M2, so ``resume_ready`` drives only the queue and never reaches an SRAM enable.
+issued against the queue's own valid flops, so ``resume_ready`` drives only the queue
+and never reaches an SRAM enable.
 The merge rules (t maximum, committed hit, ``end_on_first_hit``, reserved codes) are those
 of the resume payload on the interface page.
 
@@ -538,7 +549,7 @@ enable is ``scan_en``. The target is at least 92% of the flops behind a gate.
      - a registered stage-valid bit, with data enables inside
    * - leaf gate
      - port skid buffers, ready flops, credit counter
-     - valid and ready of the port, or ``dispatch_credit`` and a beat
+     - valid and ready of the port, or the registered credit and a beat
    * - macro gate
      - in each SRAM wrapper
      - the selected chip enable

@@ -67,7 +67,7 @@ Each macro is the instance ``u_macro`` inside its wrapper.
      - wrapper
      - macro
      - BIST index
-   * - ``u_state_store.u_state_bank0`` to ``u_state_bank3``
+   * - ``u_state_store.g_state[0].u_state_bank`` to ``g_state[3].u_state_bank``
      - ``hbu_sram_256x128``
      - ``fakeram_256x128``
      - 0 to 3

@@ -81,11 +81,12 @@ for inst in block.getInsts():
         scan_growth += master_area(twin) - master_area(master)
 added_area = s.ADDED_CELLS * master_area(find_master(s.ADDED_CELL_MASTER))
 needed = (cell_area + scan_growth + added_area + macro_area) / s.UTILISATION
-core = snap(math.sqrt(needed))
+core = s.CORE_SIDE or snap(math.sqrt(needed))
 die = core + 2 * s.CORE_MARGIN
 print(f"floorplan: cells {cell_area:.0f} um2, scan growth {scan_growth:.0f} um2, "
       f"added cells {added_area:.0f} um2, macros {macro_area:.0f} um2")
-print(f"floorplan: core {core:.2f} um square at {s.UTILISATION:.0%}, die {die:.2f} um")
+print(f"floorplan: core {core:.2f} um square, {math.sqrt(needed):.2f} um at {s.UTILISATION:.0%}, "
+      f"die {die:.2f} um")
 
 # Make the die, rows and tracks
 margin = s.CORE_MARGIN

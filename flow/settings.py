@@ -45,6 +45,9 @@ TEX_STAGES = {"tex_stage1": "u_tex_pipe.u_stage1.", "tex_stage2": "u_tex_pipe.u_
 RESET_SYNCS = ["u_reset_sync.", "u_reg_reset_sync."]
 
 # Outline
+# CORE_SIDE holds the core side in um once the RTL is frozen. Until then it is
+# None and the core follows the cell area.
+CORE_SIDE = None
 UTILISATION = 0.52
 ADDED_CELLS = 9500
 ADDED_CELL_MASTER = "BUFx2_ASAP7_75t_L"
