@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/sutlej_hbu.toml
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,mutants
 CI_PLACED ?= $(BUILD)/flow/placed.odb
 CI_SIGNED := ^SIGNOFF (PASS|OPEN|PARTIAL)
 
@@ -25,6 +25,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@touch $(CI_DIR)/verdicts
+	$(call ci_step,cases,$(MAKE) --no-print-directory cases-check)
 	$(call ci_step,signoff,signoff run $(CI_CONFIG) --only $(CI_GROUPS),$(CI_SIGNED))
 	$(call ci_step,place,$(MAKE) --no-print-directory place)
 	$(call ci_step,early,signoff run $(CI_CONFIG) --early $(CI_PLACED),$(CI_SIGNED))
