@@ -124,7 +124,7 @@ var
   test : TestState;
   test_clear : boolean;
 
--- Helpers
+-- Shared procedures
 
 function holds_lane(id : BatchId; g : boolean; l : Lane) : boolean;
 begin

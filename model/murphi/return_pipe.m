@@ -78,7 +78,7 @@ var
   jobs : array [BatchId] of Job;
   errors_left : 0..SCHEDULER_ERRORS;
 
--- Helpers
+-- Shared procedures
 
 function bit(value : 0..255; position : Lane) : boolean;
 var rest : 0..255;
