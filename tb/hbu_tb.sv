@@ -1457,13 +1457,104 @@ module hbu_tb;
     passed(name, "");
   endtask
 
+  // Send the next beat of a stalled dispatch and wait for it
+  task automatic send_beat(string name);
+    int beats;
+    int start;
+    beats = beats_seen;
+    start = cycle;
+    give_credits(1);
+    while (beats_seen == beats) begin
+      if (cycle - start > 100) fail($sformatf("%s: no beat for a credit", name));
+      @(posedge clk);
+    end
+  endtask
+
+  // Hold a duplicate verdict in the skid with a lane map write while the verdict ahead
+  // of it retires its batch. Sweep the write and the duplicate against the retiring
+  // verdict, in both skid entries.
+  task automatic skid_retirement();
+    int retired;
+    int sending;
+    int shift;
+    logic [31:0] error;
+    note("duplicate verdict waits in the skid while its batch retires");
+    wait_cycles(100);
+    release_verdicts(1, 20);
+    wait_drained(2000, "skid retirement setup");
+    use_up_credits(16'h6480);
+
+    // Queue single-ray batches and send the first one whole
+    write_register(REG_AGE_LIMIT, 32'd0);
+    material_mode = MATERIAL_UNIQUE;
+    intake_budget = 1;
+    intake_on = 1'b1;
+    wait_intake(intake_count + 1, 200, "skid retirement setup");
+    send_beat("skid retirement setup");
+    retired = current_batch;
+    send_beat("skid retirement setup");
+    if (retired < 0 || current_batch >= 0 || batch_count[retired] != 1)
+      fail("skid retirement setup: no single-lane batch sent");
+
+    for (int point = 0; point < 48; point++) begin
+      int gap;
+      bit flip;
+      shift = point % 12 - 2;
+      gap = 1 + (point / 12) % 2;
+      flip = point >= 24;
+
+      // Send the header of the next batch and keep its lane for the row write
+      intake_budget = 1;
+      intake_on = 1'b1;
+      wait_intake(intake_count + 1, 200, "skid retirement");
+      send_beat("skid retirement");
+      sending = current_batch;
+      if (sending < 0 || batch_count[sending] != 1) fail("skid retirement: header of a single-lane batch expected");
+
+      // Move the next verdict to the other skid entry
+      if (flip) begin
+        force_verdict(retired, batch_generation[retired], 32'h0, '0);
+        wait_cycles(12);
+      end
+
+      // Retire the batch, repeat its verdict and release the last beat of the other
+      fork
+        begin
+          wait_cycles(shift < 0 ? -shift : 0);
+          credit_manual += 1;
+        end
+        begin
+          wait_cycles(shift > 0 ? shift : 0);
+          force_verdict(retired, batch_generation[retired], 32'h1, 64'h1);
+          wait_cycles(gap);
+          force_verdict(retired, batch_generation[retired], 32'h1, 64'h1);
+        end
+      join
+      wait_cycles(30);
+      if (batch_flight[retired] || current_batch >= 0) fail("skid retirement: batch not retired or beat not sent");
+      read_register(REG_ERROR, error);
+      if (error[6:0] !== expected_error || !error[ERR_NOT_IN_FLIGHT])
+        fail($sformatf("duplicate %0d cycles behind, credit %0d cycles ahead: ERROR %h, expected %h",
+                       gap, shift, error, expected_error));
+      write_register(REG_ERROR, 32'h7F);
+      retired = sending;
+    end
+    passed("duplicate verdict meets its batch retiring in the skid", "48 timings, each dropped as not in flight");
+
+    // Retire the last batch and hand the credits back
+    force_verdict(retired, batch_generation[retired], 32'h1, 64'h1);
+    wait_cycles(30);
+    expect_register(REG_ERROR, 32'd0, "last single-lane batch retires cleanly");
+    credit_hold = 1'b0;
+  endtask
+
   // Errors in verdicts, credits and register accesses
   task automatic run_errors();
     int id;
     int headers;
     logic [31:0] data;
     note("errors: every case of the error register in mid-traffic");
-    watchdog_cycles = 16000;
+    watchdog_cycles = 32000;
     tex_percent = 25;
     sched_mode = SCHED_MANUAL;
     credit_delay_min = 1;
@@ -1562,6 +1653,7 @@ module hbu_tb;
     error_case(ERR_LANE, "verdict races its lane beat");
     credit_hold = 1'b0;
     release_verdicts(1, 20);
+    skid_retirement();
 
     // Credit overflow with dispatch idle
     note("credit overflow");
