@@ -146,9 +146,7 @@ dict set root_nets clk $net
 
 # Split loads into clusters
 # Each cut halves the loads across the longer side of their box, until a
-# cluster has at most size loads within a box of side diameter. A handful of
-# loads may spread three times as far, so that a small gate's few flops are
-# not each given a buffer of their own.
+# cluster has at most size loads within a box of side diameter.
 proc cluster {loads size diameter} {
   set xs {}
   set ys {}
@@ -158,8 +156,7 @@ proc cluster {loads size diameter} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {max($width, $height)}]
-  if {[llength $loads] <= $size && ($span <= $diameter || ([llength $loads] <= 4 && $span <= 3 * $diameter))} {
+  if {[llength $loads] <= $size && max($width, $height) <= $diameter} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -238,10 +235,9 @@ foreach {net level} $tree_nets {
 puts "cts: [expr {[llength $tree_nets] / 2}] clock nets, $total tree buffers"
 
 # Size the gates by their load
-# A gate that drives a tree gets the strongest drive, since its branches
-# spread far; a gate that drives flops or a macro gets a drive by their number. Gates
-# move to the buffers' threshold voltage, since each adds its delay to every
-# flop below it.
+# Every gate drives one cluster of flops or gates, so its drive follows the
+# number of loads and how far they spread. Gates move to the buffers'
+# threshold voltage, since each adds its delay to every flop below it.
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -250,13 +246,25 @@ foreach inst [$block getInsts] {
   if {[llength $loads] == 0} {
     continue
   }
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[string match BUF* [$master getName]]} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set count [llength $loads]
+  if {[string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set drive x8DC
-  } elseif {[$master isBlock] || [llength $loads] > 4} {
-    set drive [expr {[llength $loads] > 12 ? "x3" : "x2"}]
-  } else {
+  } elseif {$count <= 3 && $span <= 10} {
     set drive x1
+  } elseif {$count <= 8 && $span <= 20} {
+    set drive x2
+  } elseif {$count <= 16 && $span <= 30} {
+    set drive x3
+  } else {
+    set drive x4
   }
   replace_cell [$inst getName] ICG${drive}_ASAP7_75t_$::env(CTS_GATE_FLAVOR)
 }

@@ -1,0 +1,153 @@
+# Physical flow after placement, hand-off views and sign-off
+
+# This file is read before mk/flow.mk, so its targets name the build folder
+# themselves; recipes may use the flow's variables, which are set by then.
+BACKEND_DIR := $(BUILD)/flow
+BACKEND_SDC := $(or $(FLOW_SDC),constraints/func.sdc)
+BACKEND_TOP := sutlej_hbu
+VIEWS_DIR := $(BUILD)/views
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Clock trees
+# The root buffer sits at the pin and drives a trunk with a buffer every
+# CTS_TRUNK_STEP_UM to the middle of the sinks. Leaf buffers drive clusters of
+# flops, branch buffers drive clusters of leaf buffers and gates.
+export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+export CTS_REGISTER_ROOT_BUFFER ?= BUFx8_ASAP7_75t_SL
+export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_STEP_UM ?= 100
+export CTS_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export CTS_LEAF_FANOUT ?= 24
+export CTS_LEAF_DIAMETER_UM ?= 20
+export CTS_BRANCH_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_FANOUT ?= 10
+export CTS_BRANCH_DIAMETER_UM ?= 100
+export CTS_GATE_FLAVOR ?= SL
+export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+export CTS_DELAY_STEP_PS ?= 30
+export CTS_BALANCE_SINKS ?= 4
+export CTS_BALANCE_ROUNDS ?= 3
+export HOLD_MARGIN_PS ?= 10
+
+# Limits of the clock report
+CLOCK_SKEW_PS ?= 40
+CLOCK_INSERTION_PS ?= 350
+
+# Routing and finishing
+export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export ROUTE_ITERATIONS ?= 64
+
+# Liberty views, one session each
+VIEW_CORNERS := ss tt ff
+
+# Settings are written into the inputs files when the recipes run, after the
+# flow's own variables are set.
+CTS_SETTINGS = $(foreach name,$(sort $(filter CTS_%,$(.VARIABLES))),$(name)=$($(name))) $(HOLD_MARGIN_PS)
+BACKEND_VARIABLES = $(TOOL_VERSIONS) $(NUM_THREADS) $(DONT_USE_CELLS) $(PLATFORM_FILES)
+
+# Record a stage's inputs by content
+# The file changes only when a script, an input or a setting does, so a stage
+# reruns on content and not on dates.
+define backend_inputs
+$(BACKEND_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(BACKEND_DIR)
+	@{ sha256sum $(2); printf '%s\n' '$$(strip $(3))'; } >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "backend: $(1) inputs changed"; fi
+endef
+
+# Run one stage
+# The log goes to logs/, progress lines to the terminal and the time taken to
+# reports/runtime_STAGE.txt. A failed stage leaves none of its outputs.
+define backend_stage
+	@mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	@echo "backend: $(1) started"
+	@start=$$(date +%s); \
+	if ( $(2) ) 2>&1 | tee $(BACKEND_DIR)/logs/$(1).log | { grep --line-buffered -E '^[a-z_]+: ' || true; }; then \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$(1) $$seconds" >$(BACKEND_DIR)/reports/runtime_$(1).txt; \
+	    echo "backend: $(1) done in $$seconds s"; \
+	else \
+	    rm -f $(3); \
+	    tail -n 20 $(BACKEND_DIR)/logs/$(1).log; \
+	    echo "backend: $(1) FAILED, log in $(BACKEND_DIR)/logs/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
+ROUTE_INPUTS = flow/route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
+FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
+VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
+
+$(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(CTS_SETTINGS)))
+$(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(ROUTE_ITERATIONS)))
+$(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
+$(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
+$(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
+
+# Stages
+$(BACKEND_DIR)/cts.odb: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
+	$(call backend_stage,cts,$(OPENROAD) flow/cts.tcl,$@)
+
+$(BACKEND_DIR)/route.odb: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
+	$(call backend_stage,route,$(OPENROAD) flow/route.tcl,$@)
+
+$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: $(BACKEND_DIR)/finish.inputs
+	$(call backend_stage,finish,$(OPENROAD) flow/finish.tcl,$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v)
+
+$(BACKEND_DIR)/final.gds: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/gds.inputs
+	$(call backend_stage,gds,$(KLAYOUT_PYTHON) flow/gds.py,$@)
+
+# Views
+# Parasitics, the abstract and the constraints come from one session, and each
+# corner's Liberty from a session of its own.
+VIEW_FILES := $(VIEWS_DIR)/$(BACKEND_TOP).spef $(VIEWS_DIR)/$(BACKEND_TOP).lef \
+	$(VIEWS_DIR)/$(BACKEND_TOP)_func.sdc $(VIEWS_DIR)/$(BACKEND_TOP)_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BACKEND_TOP)_$(corner).lib)
+$(VIEW_FILES) &: .SHELLFLAGS := -o pipefail -c
+$(VIEW_FILES) &: $(BACKEND_DIR)/views.inputs
+	$(call backend_stage,extract,VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/extract.tcl,$(VIEW_FILES))
+	$(call backend_stage,views_ss,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
+	$(call backend_stage,views_tt,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
+	$(call backend_stage,views_ff,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
+
+.PHONY: cts route finish gds views clock-report clock-report-fault route-image signoff
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+finish: $(BACKEND_DIR)/final.odb
+gds: $(BACKEND_DIR)/final.gds
+views: $(VIEW_FILES)
+
+# Clock skew and insertion at the flops, from the extracted parasitics
+clock-report: $(VIEW_FILES)
+	python3 checks/clock_report.py $(BACKEND_DIR)/final.odb --spef $(VIEWS_DIR)/$(BACKEND_TOP).spef \
+	    --skew-ps $(CLOCK_SKEW_PS) --insertion-ps $(CLOCK_INSERTION_PS) --folder $(BUILD)/checks/clock_report
+
+# Show that the clock report fails at a skew limit that no tree meets
+clock-report-fault: $(VIEW_FILES)
+	@if python3 checks/clock_report.py $(BACKEND_DIR)/final.odb --spef $(VIEWS_DIR)/$(BACKEND_TOP).spef \
+	    --skew-ps 1 --corners ss --folder $(BUILD)/checks/clock_report_fault; then \
+	    echo "clock-report-fault: the report passed a 1 ps skew limit"; exit 1; \
+	else \
+	    echo "clock-report-fault: the report failed the 1 ps skew limit, as it must"; \
+	fi
+
+# Picture of the routed design
+route-image: $(BACKEND_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_image.tcl
+
+# Rebuild everything, run sign-off, then the project's own checks
+# Every check runs even after one fails, and the target fails at the end.
+signoff: $(BACKEND_DIR)/final.gds $(VIEW_FILES)
+	@failed=""; \
+	signoff run signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
+	BUILD=$(BUILD) bash checks/four_state.sh || failed="$$failed four_state"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off and the project's checks passed"
