@@ -40,8 +40,9 @@ whole sign-off run are open.
 | clock skew and insertion | 40 ps and 350 ps | not run | open |
 | DRC, LVS, antennas, routing | clean | not run | open |
 
-The bench passes all eleven runs on the RTL (`signoff run signoff/sutlej_hbu.toml
---only lock,design,bench`). Both protocol models pass (`make model`). What is open is
+The bench passes all eleven runs on the RTL, coverage is 100% of lines and branches,
+and mutants pass (`signoff run signoff/sutlej_hbu.toml --only
+lock,design,bench,coverage,mutants`). Both protocol models pass (`make model`). What is open is
 listed under Open items.
 
 ## Using the repository
@@ -81,18 +82,19 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
 ## Open items
 
-Each miss that the sign-off command reports stands in `signoff/pending` with its figure.
+No check of the runs made so far is open in `signoff/pending`. The whole sign-off run
+has not been made, so its misses are not listed yet.
 
 - **Size.** The design places 74,178 cells (80,342 instances with taps and macros)
   against the planned 50,000, with `NUM_BINS` already at 32, the low end of its
   range. The return unit alone synthesizes to about 38,000 cells. Run R01 has the
   cause and a proposal (retired lanes fanned out one a cycle) that needs its own
   review before it is built.
-- **Mutants.** 25 of 30 mutants over all modules are caught, against a bar of 26;
-  the control draw passes. Three survivors change only orders that the
-  specification leaves free. Two need directed bench cases that are not written yet:
-  a BIST start held inside the hold logic, and a verdict that waits two cycles or
-  more in the skid while its batch retires.
+- **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
+  in control logic (bar 14). Three survivors change only orders that the
+  specification leaves free. The fourth (a BIST start held at 1 inside the hold
+  logic) differs from the design only with `scan_en` at 1, which functional mode
+  never has. The draw over all modules sits exactly at its bar.
 - **Clock tree, routing and sign-off.** Scripts for the clock tree, routing, GDS and
   views exist under `flow/` and `mk/backend.mk` but have not been run end to end on
   this design, so no routed, power, IR, DRC or LVS figure exists. `make signoff` is
