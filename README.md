@@ -103,8 +103,8 @@ has not been made, so its misses are not listed yet.
   simulation have no script yet. The clock skew and insertion report
   (`checks/clock_report.py`) is written but has not run on a built tree.
 - **Hold at FF.** Five endpoints miss by up to 0.8 ps before the clock tree.
-- **CI time.** CI takes about 40 minutes, against an aim of 20: placement alone is
-  about 17 minutes and the mutants about 12.
+- **CI time.** A clean-clone run of `.ci/run` took 30 minutes, against an aim of 20:
+  placement alone is about 17 minutes and the mutants about 7.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
   The configuration adds a `func` budget of half the core period for `scan_in` and
   `scan_out` on chains 0 to 15, because the timer checks the stitched scan inputs in
