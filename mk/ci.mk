@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 CI_CONFIG := signoff/sutlej_hbu.toml
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_PLACED ?= $(BUILD)/flow/placed.odb
 CI_SIGNED := ^SIGNOFF (PASS|OPEN|PARTIAL)
 
