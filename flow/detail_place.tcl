@@ -3,6 +3,12 @@ set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/scan_stitch.odb
 source [file dirname [info script]]/load.tcl
 
+# Free the test inputs for repair
+# The constraints hold scan_en and test_mode at 0, which keeps buffer_ports and
+# repair_design off their nets. Left so, scan_en reaches every flop and clock
+# gate through one unbuffered net.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # Buffer the ports
 # This waits for stitching, which gives scan_in and scan_out their loads and drivers.
 buffer_ports
@@ -42,6 +48,7 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalise
 # The fillers in the hold strips only steer global placement, so they go first
