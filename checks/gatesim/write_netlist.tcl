@@ -1,0 +1,21 @@
+# Netlist of a database
+read_db $::env(NETLIST_ODB)
+
+# Leave out cells with no signal pins
+# Taps and fillers have no Liberty view, so no simulation model either.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
+puts "write_netlist: wrote $::env(NETLIST_OUT) without [llength $physical] physical-only cell types"
