@@ -27,11 +27,14 @@ if {$::env(CLOCK_SPEF) ne ""} {
 
 # Write the rising arrival and slew at each clock pin, in seconds
 proc arrival_row {pin} {
-    set clocks [get_object_name [get_property $pin clocks]]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+        lappend clocks [get_property $clock name]
+    }
     if {[llength $clocks] != 1} {
         return {}
     }
-    set master [get_property [get_property $pin lib_cell] name]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     set early [sta::time_ui_sta [get_property $pin arrival_min_rise]]
     set late [sta::time_ui_sta [get_property $pin arrival_max_rise]]
     set slew [sta::time_ui_sta [get_property $pin slew_max]]

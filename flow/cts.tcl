@@ -54,9 +54,9 @@ foreach port {clk reg_clk} {
 }
 puts "cts: [llength $root_gates] clock gates on the root nets"
 
-# Place the root gates at their branch points
-# A gate at the centroid of its loads starts its unit's tree in the middle of
-# the unit, and a macro gate lands beside its macro's clock pin.
+# Move the root gates to the middle of their loads
+# The trunk then ends in the middle of what each unit clocks, not of where
+# placement left the gates.
 foreach inst $root_gates {
   set loads [clock_loads [[$inst findITerm GCLK] getNet]]
   set x 0
@@ -68,7 +68,6 @@ foreach inst $root_gates {
   }
   $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
 }
-detailed_placement
 
 # Insert a clock buffer and return it
 # The buffer takes the given loads of the net, or all of them.
@@ -168,7 +167,8 @@ proc cluster {loads size diameter} {
 
 # Build one net's tree from the leaves up
 # Leaf buffers each drive one cluster of sinks; branch buffers each drive one
-# cluster of the level below, until the net's driver has few enough loads.
+# cluster of the level below, until the net's driver has few enough loads,
+# however far apart they are.
 proc build_tree {net level} {
   set size $::env(CTS_${level}_FANOUT)
   set diameter [expr {$::env(CTS_${level}_DIAMETER_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -182,7 +182,7 @@ proc build_tree {net level} {
       lappend loads [list $iterm $x $y]
     }
     set clusters [cluster $loads $size $diameter]
-    if {[llength $clusters] == 1} {
+    if {[llength $clusters] == 1 || ($levels > 0 && [llength $loads] <= $size)} {
       break
     }
     incr levels
@@ -208,36 +208,97 @@ proc build_tree {net level} {
   return [list $buffers $levels]
 }
 
-# Build a tree on every clock net
-# Every gate output gets one, unless its gate can drive its few loads itself.
-# The roots' loads are mostly gates spread over the die, so their trees start
-# at the branch level.
-set tree_nets {}
-foreach net [dict values $root_nets] {
-  lappend tree_nets $net BRANCH
-}
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
-    set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk ne "NULL" && [llength [clock_loads $gclk]] > 1} {
-      lappend tree_nets $gclk LEAF
+# Split each gate into one gate per cluster of its loads
+# A clone takes the gate's clock, enable and test enable and drives one
+# cluster from its middle, so every flop sits right below its gate, and the
+# depth that a unit's own tree would add moves above the gates, where the
+# whole clock shares it. A macro's gate stays beside the macro's clock pin, on
+# the register tree. Loads that are gates and loads that are flops are
+# clustered apart, so that balancing can delay the flops that have one gate
+# fewer above them.
+proc split_gate {gate} {
+  set block [ord::get_db_block]
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    return 0
+  }
+  set gates {}
+  set others {}
+  foreach iterm [clock_loads $gclk] {
+    lassign [centre [$iterm getBBox]] x y
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates [list $iterm $x $y]
+    } else {
+      lappend others [list $iterm $x $y]
     }
   }
+  set diameter [expr {$::env(CTS_LEAF_DIAMETER_UM) * [$block getDbUnitsPerMicron]}]
+  set clusters {}
+  foreach group [list $gates $others] size [list $::env(CTS_GATE_FANOUT) $::env(CTS_LEAF_FANOUT)] {
+    if {[llength $group] > 0} {
+      set clusters [concat $clusters [cluster $group $size $diameter]]
+    }
+  }
+  set clones 0
+  foreach group $clusters {
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1] / double([llength $group])}]
+      set y [expr {$y + [lindex $load 2] / double([llength $group])}]
+    }
+    set target $gate
+    if {$group ne [lindex $clusters 0]} {
+      set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_[incr clones]]
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$target getName]]
+      $net setSigType CLOCK
+      [$target findITerm GCLK] connect $net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      if {[$gate getRegion] ne "NULL"} {
+        [$gate getRegion] addInst $target
+      }
+    }
+    $target setLocation [expr {int($x)}] [expr {int($y)}]
+    $target setPlacementStatus PLACED
+  }
+  return $clones
 }
-set total 0
-foreach {net level} $tree_nets {
-  lassign [build_tree $net $level] buffers levels
-  incr total $buffers
-  if {$buffers > 0} {
-    puts "cts: [$net getName] [llength [clock_loads $net]] branches, $levels levels, $buffers buffers"
+
+# Split the gates from the leaves up
+# Gates below the root gates go first, so that the root gates then cluster
+# their clones.
+set clones 0
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [lsearch $root_gates $inst] < 0} {
+    incr clones [split_gate $inst]
   }
 }
-puts "cts: [expr {[llength $tree_nets] / 2}] clock nets, $total tree buffers"
+foreach inst $root_gates {
+  incr clones [split_gate $inst]
+}
+puts "cts: $clones clock gate clones"
+
+# Build the trees above the gates
+set total 0
+foreach net [dict values $root_nets] {
+  lassign [build_tree $net LEAF] buffers levels
+  incr total $buffers
+  puts "cts: [$net getName] [llength [clock_loads $net]] branches, $levels levels, $buffers buffers"
+}
+puts "cts: $total tree buffers"
 
 # Size the gates by their load
 # Every gate drives one cluster of flops or gates, so its drive follows the
-# number of loads and how far they spread. Gates move to the buffers'
-# threshold voltage, since each adds its delay to every flop below it.
+# number of loads and how far they spread. Gates that drive gates, buffers or
+# a macro's clock pin, all larger loads than a flop's, get more drive. Gates
+# move to the buffers' threshold voltage, since each adds its delay to every
+# flop below it.
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -255,8 +316,11 @@ foreach inst [$block getInsts] {
   }
   set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
   set count [llength $loads]
-  if {[string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set load_master [[[lindex $loads 0] getInst] getMaster]
+  if {[$load_master isBlock] || [string match BUF* [$load_master getName]]} {
     set drive x8DC
+  } elseif {[string match ICG* [$load_master getName]]} {
+    set drive [expr {$count <= 2 ? "x2" : $count <= 4 ? "x4" : "x8DC"}]
   } elseif {$count <= 3 && $span <= 10} {
     set drive x1
   } elseif {$count <= 8 && $span <= 20} {
@@ -276,32 +340,25 @@ foreach buffer $fixed_buffers {
   $buffer setPlacementStatus FIRM
 }
 
-# Find the latest sink below a clock net, and count the sinks
+# Find the latest sink below a clock net
 proc latest {net} {
   set name [$net getName]
   if {[info exists ::latest($name)]} {
     return $::latest($name)
   }
   set worst 0.0
-  set count 0
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match ICG* $master]} {
       set child [driven_net $inst]
-      if {$child eq "NULL"} {
-        continue
-      }
-      set value [latest $child]
-      incr count $::sink_count([$child getName])
+      set value [expr {$child eq "NULL" ? 0.0 : [latest $child]}]
     } else {
       set value [get_property [get_pins [$iterm getName]] arrival_max_rise]
-      incr count
     }
     set worst [expr {max($worst, $value)}]
   }
   set ::latest($name) $worst
-  set ::sink_count($name) $count
   return $worst
 }
 
@@ -320,50 +377,384 @@ proc add_delay {net loads steps} {
   incr ::delay_buffers $steps
 }
 
+# Count the delay buffers that a branch needs
+# The first buffer in front of a load drives the load itself, and each further
+# one drives only the next buffer's input, so the two are counted apart. A
+# branch gets a buffer once it is early by 1 - rounding of its delay.
+proc delay_steps {needed chained rounding} {
+  if {$chained} {
+    return [expr {max(0, int(floor($needed / $::delay_middle + $rounding)))}]
+  }
+  if {$needed < (1.0 - $rounding) * $::delay_last} {
+    return 0
+  }
+  return [expr {1 + max(0, int(floor(($needed - $::delay_last) / $::delay_middle + $rounding)))}]
+}
+
+proc delay_estimate {steps chained} {
+  if {$steps <= 0} {
+    return 0.0
+  }
+  if {$chained} {
+    return [expr {$steps * $::delay_middle}]
+  }
+  return [expr {$::delay_last + ($steps - 1) * $::delay_middle}]
+}
+
+# Find the gates that are clocked early
+# These are the gates of the macros and those that CTS_EARLY_GATES names, of
+# the registers that capture input ports. Their hold is set outside the tree,
+# by the macros' hold time and by the ports' zero minimum input delay, while
+# their setup slack is ample. The macros' long clock-to-output keeps hold on
+# their outputs.
+proc is_early_gate {inst} {
+  foreach pattern $::env(CTS_EARLY_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [clock_loads [driven_net $inst]] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Delay every early branch below a net
-# A branch of at least CTS_BALANCE_SINKS sinks whose latest sink is a whole
-# delay step or more before the target gets that many delay buffers at its
-# input, and its own branches are then judged with that delay added. Flops are
-# not delayed one by one: buffers on the leaf nets load the leaf drivers and
-# make every flop of the cluster later.
-proc balance {net target shift} {
-  set step $::env(CTS_DELAY_STEP_PS)
+# A gate whose latest sink is early gets delay buffers at its clock pin, and
+# its own branches are then judged with that delay added. Tree buffers get no
+# delay at their inputs, since a small buffer in front of a large one slows
+# its edge as well, and the added delay then overshoots. Flops below a gate
+# share the gate's delay, since they differ from each other by their wires
+# only; early flops on a tree buffer's net share one delay chain for each
+# number of steps. Early gates are balanced to CTS_EARLY_PS before the rest.
+proc balance {net target shift rounding} {
+  set driver_master ""
+  set chained 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_master [[[$iterm getInst] getMaster] getName]
+      set chained [string match clkdelay_* [[$iterm getInst] getName]]
+    }
+  }
+  set early {}
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {!([string match BUF* $master] || [string match ICG* $master])} {
+      if {[string match BUF* $driver_master]} {
+        set latency [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        set steps [delay_steps [expr {$target - $latency - $shift}] $chained $rounding]
+        if {$steps > 0} {
+          dict lappend early $steps $iterm
+        }
+      }
       continue
     }
     set child [driven_net $inst]
-    if {$child eq "NULL" || $::sink_count([$child getName]) < $::env(CTS_BALANCE_SINKS)} {
+    if {$child eq "NULL"} {
       continue
     }
-    set steps [expr {int(($target - [latest $child] - $shift) / $step)}]
+    set child_target $target
+    set steps 0
+    if {[string match ICG* $master]} {
+      if {[is_early_gate $inst]} {
+        set child_target [expr {min($target, $::clock_target - $::env(CTS_EARLY_PS))}]
+      }
+      set steps [delay_steps [expr {$child_target - [latest $child] - $shift}] $chained $rounding]
+    }
     if {$steps > 0} {
       add_delay $net [list $iterm] $steps
     }
-    balance $child $target [expr {$shift + max(0, $steps) * $step}]
+    balance $child $child_target [expr {$shift + [delay_estimate $steps $chained]}] $rounding
+  }
+  dict for {steps loads} $early {
+    add_delay $net $loads $steps
+  }
+}
+
+# Measure the delay buffers
+# A buffer's delay runs from its input to the latest load of its output, wire
+# included. The medians of the buffers that end a chain and of those inside
+# one serve the next round.
+proc measure_delays {} {
+  set last {}
+  set middle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkdelay_* [$inst getName]]} {
+      continue
+    }
+    set net [driven_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set input [get_property [get_pins [[$inst findITerm A] getName]] arrival_max_rise]
+    set output 0.0
+    set inside 0
+    foreach iterm [clock_loads $net] {
+      set output [expr {max($output, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+      if {[string match clkdelay_* [[$iterm getInst] getName]]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      lappend middle [expr {$output - $input}]
+    } else {
+      lappend last [expr {$output - $input}]
+    }
+  }
+  if {[llength $last] >= 10} {
+    set ::delay_last [lindex [lsort -real $last] [expr {[llength $last] / 2}]]
+  }
+  if {[llength $middle] >= 10} {
+    set ::delay_middle [lindex [lsort -real $middle] [expr {[llength $middle] / 2}]]
   }
 }
 
 # Balance each clock to its latest sink
-# Each round measures afresh, so the second takes up what the first one's
-# delay buffers and legalisation moved.
+# The first round counts every buffer as the nominal step and rounds down, so
+# it never overshoots. Later rounds take the measured delays, round up from
+# CTS_DELAY_ROUNDING of a buffer, and keep the first round's target, so that a
+# branch that overshoots does not raise the target for the whole clock.
 set_propagated_clock [all_clocks]
+set delay_last $::env(CTS_DELAY_STEP_PS)
+set delay_middle $::env(CTS_DELAY_STEP_PS)
+set targets {}
 for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   estimate_parasitics -placement
   array unset ::latest
-  array unset ::sink_count
   set delay_buffers 0
+  set rounding 0.0
+  if {$round > 1} {
+    measure_delays
+    set rounding $::env(CTS_DELAY_ROUNDING)
+  }
   foreach {port net} $root_nets {
-    set target [latest $net]
-    balance $net $target 0.0
-    puts [format "cts: round %d, %s balanced to %.1f ps" $round $port $target]
+    if {![dict exists $targets $port]} {
+      dict set targets $port [latest $net]
+    }
+    set clock_target [dict get $targets $port]
+    puts [format "cts: round %d, %s latest %.1f ps, target %.1f ps, delay %.1f ps to a load, %.1f ps to a buffer" \
+            $round $port [latest $net] $clock_target $delay_last $delay_middle]
+    balance $net $clock_target 0.0 $rounding
   }
   puts "cts: round $round added $delay_buffers delay buffers"
   global_connect
   detailed_placement
 }
+estimate_parasitics -placement
+
+# Reorder the scan chains by leaf clock net
+# Each chain keeps its flops, its ends and its clock. Consecutive flops on one
+# leaf net see no skew, so shift hold then needs no buffer; between leaf nets
+# the chain prefers a later launch than capture.
+proc is_data_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+proc next_scan_pin {net depth} {
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[is_data_buffer $inst]} {
+      set found [next_scan_pin [driven_net $inst] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_changes {members} {
+  set changes 0
+  set previous ""
+  foreach inst $members {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $net ne $previous} {
+      incr changes
+    }
+    set previous $net
+  }
+  return $changes
+}
+
+proc chain_length {members} {
+  set length 0
+  set from ""
+  foreach inst $members {
+    if {$from ne ""} {
+      set length [expr {$length + [distance $from [$inst getLocation]]}]
+    }
+    set from [$inst getLocation]
+  }
+  return $length
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Order flops from a point, each next flop the nearest
+proc nearest_order {flops from} {
+  set ordered {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach inst $flops {
+      set gap [distance $from [$inst getLocation]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set inst [lindex $flops $best]
+    lappend ordered $inst
+    set from [$inst getLocation]
+    set flops [lreplace $flops $best $best]
+  }
+  return $ordered
+}
+
+proc order_chain {members penalty} {
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  set groups {}
+  set latency {}
+  foreach inst [lrange $members 1 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  dict for {net flops} $groups {
+    set sum 0.0
+    foreach inst $flops {
+      set sum [expr {$sum + [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]}]
+    }
+    dict set latency $net [expr {$sum / [llength $flops]}]
+  }
+  set first_net [[[$first findITerm CLK] getNet] getName]
+  set last_net [[[$last findITerm CLK] getNet] getName]
+  set current_latency [get_property [get_pins [[$first findITerm CLK] getName]] arrival_max_rise]
+  set ordered [list $first]
+  set from [$first getLocation]
+
+  # Finish the first flop's leaf net
+  if {[dict exists $groups $first_net] && $first_net ne $last_net} {
+    set ordered [concat $ordered [nearest_order [dict get $groups $first_net] $from]]
+    set from [[lindex $ordered end] getLocation]
+    set current_latency [dict get $latency $first_net]
+    dict unset groups $first_net
+  }
+
+  # Visit the other leaf nets, the last flop's net at the end
+  set tail {}
+  if {[dict exists $groups $last_net]} {
+    set tail [dict get $groups $last_net]
+    dict unset groups $last_net
+  }
+  while {[dict size $groups] > 0} {
+    set best ""
+    set best_cost inf
+    dict for {net flops} $groups {
+      set gap inf
+      foreach inst $flops {
+        set gap [expr {min($gap, [distance $from [$inst getLocation]])}]
+      }
+      set late [expr {max(0.0, [dict get $latency $net] - $current_latency)}]
+      set cost [expr {$gap + $penalty * $late}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    set ordered [concat $ordered [nearest_order [dict get $groups $best] $from]]
+    set from [[lindex $ordered end] getLocation]
+    set current_latency [dict get $latency $best]
+    dict unset groups $best
+  }
+  set ordered [concat $ordered [nearest_order $tail $from]]
+  lappend ordered $last
+  return $ordered
+}
+
+# Trace, reorder and restitch each chain
+set penalty [expr {$::env(CTS_SCAN_LATENCY_PENALTY_UM) * $dbu}]
+set stitched 0
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    dict set chains $chain $bterm
+  }
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set members {}
+  set si [next_scan_pin [[dict get $chains $chain] getNet] 0]
+  while {$si ne ""} {
+    set inst [$si getInst]
+    lappend members $inst
+    if {[llength $members] > 100000} {
+      error "cts: scan chain $chain does not end"
+    }
+    set si [next_scan_pin [[$inst findITerm QN] getNet] 0]
+  }
+  if {[llength $members] < 3} {
+    puts "cts: scan chain $chain has [llength $members] flops, left as it is"
+    continue
+  }
+  set before [clock_changes $members]
+  set ordered [order_chain $members $penalty]
+  if {[llength [lsort -unique $ordered]] != [llength $members]} {
+    error "cts: scan chain $chain lost flops in reordering"
+  }
+  set previous [lindex $ordered 0]
+  foreach inst [lrange $ordered 1 end] {
+    set source [[$previous findITerm QN] getNet]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $source} {
+      $si disconnect
+      $si connect $source
+      incr stitched
+    }
+    set previous $inst
+  }
+  puts [format "cts: scan chain %d, %d flops, clock net changes %d before, %d after, length %.0f um before, %.0f um after" \
+          $chain [llength $members] $before [clock_changes $ordered] [um [chain_length $members]] [um [chain_length $ordered]]]
+}
+puts "cts: $stitched scan inputs restitched"
+
+# Remove buffers left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![is_data_buffer $inst] || [string match clk* [$inst getName]]} {
+      continue
+    }
+    set net [driven_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [clock_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "cts: removed $removed buffers without loads"
 
 # Time with the built trees
 # The constraints are read again so that port delays follow the mean clock
@@ -379,7 +770,13 @@ report_clock_skew -hold -digits 1
 # sign-off extracts the wires afresh.
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Free the hold buffers for hold repair
+# The platform bars every *xp* cell, and the hold buffers with them, so hold
+# repair would otherwise string BUFx2 cells of about half their delay.
+unset_dont_use $::env(CTS_HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Legalise and connect the new cells
 detailed_placement
