@@ -11,6 +11,9 @@ read_db $flow_dir/final.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views_dir/$top.spef
+if {![file exists $views_dir/$top.spef] || [file size $views_dir/$top.spef] == 0} {
+  error "extract: no parasitics written; is the database routed?"
+}
 puts "extract: wrote $views_dir/$top.spef"
 
 # Write the abstract

@@ -1,6 +1,6 @@
 # Finishing
 set flow_dir $::env(FLOW_DIR)
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
@@ -21,11 +21,24 @@ if {![design_is_routed]} {
 # These come before any extraction, which drops the router's patches.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $flow_dir/final.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]
+        || [string match {DECAP*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $flow_dir/final.v
 puts "finish: wrote $flow_dir/final.odb, final.def and final.v"
 
 # Report timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/final.spef
+}
 set stage final
 source [file dirname [info script]]/stage_report.tcl

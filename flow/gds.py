@@ -82,20 +82,22 @@ for cell in stream.each_cell():
 for name in empty:
     print(f"gds: {name} stays empty, as the kit has no layout for it")
 
-# Check that every via layer carries cuts
-# The count runs over the whole tree, so vias inside via cells count too.
-via_layers = {f"V{n}": 21 if n == 1 else 10 * n + 5 for n in range(1, 8)}
-for name, number in via_layers.items():
-    index = stream.find_layer(number, 0)
-    cuts = 0
-    if index is not None:
-        shapes = stream.top_cell().begin_shapes_rec(index)
-        while not shapes.at_end():
-            cuts += 1
-            shapes.next()
-    print(f"gds: {name} ({number}/0) {cuts} cuts")
-    if cuts == 0:
-        print(f"gds: ERROR no cuts on {name}")
+# Check that the routing's vias came through
+# Vias that the DEF places are cells named VIA_*, so each via layer from V1 to
+# V7 must have some; a lost technology LEF leaves them empty.
+top_cell = stream.top_cell()
+via_layers = {f"V{n}": stream.find_layer(21 if n == 1 else 10 * n + 5, 0) for n in range(1, 8)}
+cuts = dict.fromkeys(via_layers, 0)
+for inst in top_cell.each_inst():
+    if not inst.cell.name.startswith("VIA_"):
+        continue
+    for name, index in via_layers.items():
+        if index is not None and not inst.cell.shapes(index).is_empty():
+            cuts[name] += inst.size()
+for name, count in cuts.items():
+    print(f"gds: {name} {count} vias")
+    if count == 0:
+        print(f"gds: ERROR no vias on {name}")
         errors += 1
 
 if errors:

@@ -16,17 +16,18 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Route globally
 # Congestion that global routing cannot clear stops the stage here, since the
 # detailed router would only spend hours on it.
-pin_access
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
   write_db $flow_dir/route_failed.odb
   error "route: global routing left overflow, see $report_dir/route_congestion.rpt ($message)"
 }
 
 # Repair with global route parasitics
+# Hold waits for the extracted wires of the ECO stage, since each hold buffer
+# here reroutes its nets globally and the repair ran for over half an hour
+# without finishing.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # Legalise and reroute what repair moved
 global_route -start_incremental
@@ -38,11 +39,13 @@ check_placement -verbose
 estimate_parasitics -global_routing
 set stage global_route
 source [file dirname [info script]]/stage_report.tcl
+write_db $flow_dir/global_route.odb
 
 # Route in detail
-# Signals stay on M1 to M7; M8 and M9 carry only the supply mesh.
+# Signals route on M2 to M7 and reach pins on M1; M8 and M9 carry only the
+# supply mesh.
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # Check and repair antennas
 # The kit's LEF gives no antenna rules, so this should find nothing; a finding
@@ -50,7 +53,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/rout
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
 if {$antenna_nets > 0} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
 }

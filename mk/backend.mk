@@ -10,8 +10,14 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Clock trees
 # The root buffer sits at the pin and drives a trunk with a buffer every
-# CTS_TRUNK_STEP_UM to the middle of the sinks. Leaf buffers drive clusters of
-# flops, branch buffers drive clusters of leaf buffers and gates.
+# CTS_TRUNK_STEP_UM to the middle of the sinks. Each clock gate is split into
+# clones that drive at most CTS_LEAF_FANOUT flops or CTS_GATE_FANOUT gates
+# within CTS_LEAF_DIAMETER_UM. Leaf buffers drive clusters of gates, branch
+# buffers clusters of leaf buffers, and early branches get delay buffers.
+# Macro gates and the CTS_EARLY_GATES, whose registers take port inputs, are
+# balanced CTS_EARLY_PS early to save hold buffers behind the ports. Scan
+# chains are then reordered by leaf clock net, and hold repair may use the
+# CTS_HOLD_BUFFERS delay cells, which synthesis may not.
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 export CTS_REGISTER_ROOT_BUFFER ?= BUFx8_ASAP7_75t_SL
 export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
@@ -19,14 +25,19 @@ export CTS_TRUNK_STEP_UM ?= 100
 export CTS_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_FANOUT ?= 24
 export CTS_LEAF_DIAMETER_UM ?= 20
+export CTS_GATE_FANOUT ?= 8
 export CTS_BRANCH_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export CTS_BRANCH_FANOUT ?= 10
 export CTS_BRANCH_DIAMETER_UM ?= 100
 export CTS_GATE_FLAVOR ?= SL
-export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
-export CTS_DELAY_STEP_PS ?= 30
-export CTS_BALANCE_SINKS ?= 4
+export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_SL
+export CTS_DELAY_STEP_PS ?= 25
+export CTS_DELAY_ROUNDING ?= 0.3
 export CTS_BALANCE_ROUNDS ?= 3
+export CTS_SCAN_LATENCY_PENALTY_UM ?= 3
+export CTS_EARLY_GATES ?= u_tex_pipe.u_stage1.u_clock_gate.* u_intake.u_entry0_gate.* u_intake.u_entry1_gate.*
+export CTS_EARLY_PS ?= 70
+export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
 # Limits of the clock report
@@ -36,13 +47,15 @@ CLOCK_INSERTION_PS ?= 350
 # Routing and finishing
 export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export ROUTE_ITERATIONS ?= 64
+ROUTE_THREADS ?= 8
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # Liberty views, one session each
 VIEW_CORNERS := ss tt ff
 
 # Settings are written into the inputs files when the recipes run, after the
 # flow's own variables are set.
-CTS_SETTINGS = $(foreach name,$(sort $(filter CTS_%,$(.VARIABLES))),$(name)=$($(name))) $(HOLD_MARGIN_PS)
+TREE_SETTINGS = $(foreach name,$(sort $(filter CTS_%,$(.VARIABLES))),$(name)=$($(name))) $(HOLD_MARGIN_PS)
 BACKEND_VARIABLES = $(TOOL_VERSIONS) $(NUM_THREADS) $(DONT_USE_CELLS) $(PLATFORM_FILES)
 
 # Record a stage's inputs by content
@@ -76,12 +89,14 @@ endef
 
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
-FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+ECO_INPUTS = flow/eco.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
 
-$(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(CTS_SETTINGS)))
-$(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(ROUTE_ITERATIONS)))
+$(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
+$(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
@@ -93,7 +108,11 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
 
 $(BACKEND_DIR)/route.odb: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
-	$(call backend_stage,route,$(OPENROAD) flow/route.tcl,$@)
+	$(call backend_stage,route,$(OPENROAD_ROUTE) flow/route.tcl,$@)
+
+$(BACKEND_DIR)/eco.odb: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+	$(call backend_stage,eco,$(OPENROAD_ROUTE) flow/eco.tcl,$@)
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: $(BACKEND_DIR)/finish.inputs
@@ -116,9 +135,10 @@ $(VIEW_FILES) &: $(BACKEND_DIR)/views.inputs
 	$(call backend_stage,views_tt,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
 	$(call backend_stage,views_ff,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
 
-.PHONY: cts route finish gds views clock-report clock-report-fault route-image signoff
+.PHONY: cts route eco finish gds views clock-report clock-report-fault route-image signoff
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
+eco: $(BACKEND_DIR)/eco.odb
 finish: $(BACKEND_DIR)/final.odb
 gds: $(BACKEND_DIR)/final.gds
 views: $(VIEW_FILES)
@@ -143,11 +163,16 @@ route-image: $(BACKEND_DIR)/final.odb
 
 # Rebuild everything, run sign-off, then the project's own checks
 # Every check runs even after one fails, and the target fails at the end.
+SIGNOFF_CHECKS := check-floorplan clock-report targets scan-shift power-ratios
+
 signoff: $(BACKEND_DIR)/final.gds $(VIEW_FILES)
 	@failed=""; \
 	signoff run signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed floorplan"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock_report"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: running $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: running four_state"; \
 	BUILD=$(BUILD) bash checks/four_state.sh || failed="$$failed four_state"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
