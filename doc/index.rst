@@ -15,3 +15,4 @@ towards traversal with the verdict. It is one flat block in ASAP7 at 800 MHz.
    design_review
    integration
    flow
+   backend

@@ -17,6 +17,20 @@ if {![design_is_routed]} {
   error "finish: some nets are not routed"
 }
 
+# Give clock nets names of their own
+# The tree stage names each clock net after its driver, and Verilator rejects
+# an instance and a net of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that shared an instance's name"
+
 # Write the final database, DEF and netlist
 # These come before any extraction, which drops the router's patches.
 write_db $flow_dir/final.odb

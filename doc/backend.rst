@@ -1,0 +1,146 @@
+Physical flow after placement
+=============================
+
+The back end takes the placed database through the clock trees, routing, a hold
+ECO on the routed wires, filling, the GDS and the hand-off views. ``mk/backend.mk``
+runs the stages in order. Like the stages before placement, each one records the
+hashes of its scripts, inputs and settings in ``build/flow/STAGE.inputs`` and
+reruns only when that record changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - stage
+     - writes
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``build/flow/cts.odb``
+   * - ``make route``
+     - ``flow/route.tcl``
+     - ``global_route.odb``, ``route.odb``
+   * - ``make eco``
+     - ``flow/eco.tcl``
+     - ``eco.odb``
+   * - ``make finish``
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``
+   * - ``make gds``
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - ``make views``
+     - ``flow/extract.tcl``, ``flow/views.tcl``
+     - ``build/views/``: SPEF, LEF, SDC by mode, Liberty at SS, TT and FF
+   * - ``make signoff``
+     - all of the above, then sign-off and the project's checks
+     - ``build/signoff/``, ``build/checks/``, ``build/gatesim/``
+
+The clock tree stage runs at ``NUM_THREADS`` (4). Routing and the ECO run at
+``ROUTE_THREADS`` (8). Results depend on the thread count, so compare runs only at
+the same counts.
+
+Clock trees
+-----------
+
+The tree is built by the stage's own script rather than by
+``clock_tree_synthesis``. The stock builder balances gated branches against free
+ones only coarsely, and on this design it left 484 ps of setup skew on ``clk``.
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), because the
+platform's clock estimate of 51 ohm/um fits no tree wire. A ``BUFx24`` root buffer
+stands at the east ``clk`` pin and drives a trunk of ``BUFx16f`` buffers every
+100 um to the middle of the sinks. ``reg_clk`` gets a ``BUFx8`` root at its pin and
+a tree of its own.
+
+Every clock gate is split into clones. Each clone drives at most 24 flops or
+8 gates within 20 um and stands in the middle of them, so a unit gate ends up at the
+branch points of its unit's tree. The gates that drive SRAM clock pins stay beside
+their macros and hang on the register tree like any other gate. Clones are sized
+by load and moved to SLVT. Leaf buffers (``BUFx12f``) drive clusters of clones,
+and branch buffers (``BUFx16f``) drive clusters of leaf buffers.
+
+Balancing adds ``BUFx2`` delay buffers in front of gate clock pins and of flops that
+a tree buffer drives directly, never in front of a tree buffer, whose edge they
+would slow. Each round measures the delay of one such buffer and keeps the target
+of the first round, so the insertion does not creep. The gates of the macros and
+of the registers that take the ``tex_in``, ``intake`` and entry inputs are balanced
+70 ps early (``CTS_EARLY_GATES``, ``CTS_EARLY_PS``). Those inputs have a minimum
+input delay of zero, so an early capture clock saves hold buffers behind the ports,
+and the setup slack into these registers is over 300 ps.
+
+After balancing, each scan chain is reordered so that neighbouring flops share a
+leaf clock net. A chain keeps its flops, its clock and its first and last flop, so
+no chain ends on a synchronizer's first stage. The stage then reads the
+constraints again with ``clock_tree_built`` set, so that port delays follow the mean
+clock arrival, and repairs design rules, setup at SS and hold at SS and FF with a
+margin of 10 ps. Hold repair may use the ``HB`` delay cells, which synthesis may not.
+
+Routing
+-------
+
+Global routing keeps 30% of M2, 25% of M3 and 20% of M4 to M7 free for pin
+access, and fails on any overflow. The stage then repairs design rules and setup
+on the global-route parasitics and saves ``global_route.odb``. Hold waits for the
+ECO stage, because each hold buffer at this point reroutes its nets globally, and
+such a repair did not finish within 35 minutes. Detailed routing runs on M2 to M7
+and reaches pins on M1. M8 and M9 carry only the supply mesh. The kit has no
+antenna rules, so ``check_antennas`` finds nothing to repair.
+
+Hold ECO
+--------
+
+``flow/eco.tcl`` extracts the routed wires, repairs hold at SS and FF, and places
+the new buffers with every routed cell locked. Only the nets of new buffers lose
+their wires, and incremental global and detailed routing route them again.
+
+Finishing and GDS
+-----------------
+
+``flow/finish.tcl`` fills the rows with ``FILLER`` cells, checks that every net is
+routed, and writes the final database, DEF and netlist before any extraction.
+``flow/gds.py`` streams the DEF with KLayout and merges the kit's cell layouts. The
+fakeram macros have no layout in the kit, so they stay empty cells in the GDS, and
+DRC and LVS see them as black boxes. The script fails on any other empty cell and
+on a via layer without cuts.
+
+Views
+-----
+
+``flow/extract.tcl`` writes the SPEF, the abstract LEF and the constraints of both
+modes. ``flow/views.tcl`` writes the Liberty view of one corner in each session,
+because with several corners loaded every view would get the slow clock-to-output.
+The views are timed from a copy of the functional constraints without
+``set_driving_cell``, which ``write_timing_model`` would otherwise count into every
+arc.
+
+Project checks
+--------------
+
+``make signoff`` runs ``signoff run signoff/sutlej_hbu.toml`` with every group and
+then the project's own checks. Each runs even after one fails, and the target fails
+at the end. Each check has a ``-fault`` target that shows it failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - passes when
+   * - ``make check-floorplan``
+     - the floorplan and scan targets hold (see the placement flow)
+   * - ``make clock-report``
+     - skew at the flops is at most 40 ps and insertion at most 350 ps, each clock at
+       SS, TT and FF from the extracted wires
+   * - ``make targets``
+     - cells, taps and macros fill 46% to 58% of the core, at least 92% of flops are
+       behind a clock gate, and SLVT is at most 25% of the standard cells
+   * - ``make scan-shift``
+     - six patterns flush through all 17 chains of the final netlist and the chain
+       lengths add up to its scan flops
+   * - ``make power-ratios``
+     - standard-cell power of the bench's idle run is at most 15% of the workload
+       run, and of the quarter run at most 40%, at TT with the extracted wires
+   * - ``checks/four_state.sh``
+     - no control output is unknown after reset in Icarus
+
+Static IR drop with the bump feeds is judged by sign-off's ``ir`` check, with the
+feed points that ``signoff/bumps.py`` writes into the configuration.
