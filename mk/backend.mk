@@ -88,14 +88,16 @@ define backend_stage
 endef
 
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
-ROUTE_INPUTS = flow/route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
+ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
 ECO_INPUTS = flow/eco.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
 FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
 
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
-$(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
+$(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
+$(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
@@ -105,6 +107,10 @@ $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW
 $(BACKEND_DIR)/cts.odb: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
 	$(call backend_stage,cts,$(OPENROAD) flow/cts.tcl,$@)
+
+$(BACKEND_DIR)/global_route.odb: .SHELLFLAGS := -o pipefail -c
+$(BACKEND_DIR)/global_route.odb: $(BACKEND_DIR)/global_route.inputs
+	$(call backend_stage,global_route,$(OPENROAD_ROUTE) flow/global_route.tcl,$@)
 
 $(BACKEND_DIR)/route.odb: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
@@ -135,8 +141,9 @@ $(VIEW_FILES) &: $(BACKEND_DIR)/views.inputs
 	$(call backend_stage,views_tt,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=tt $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
 	$(call backend_stage,views_ff,VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(VIEW_FILES))
 
-.PHONY: cts route eco finish gds views clock-report clock-report-fault route-image signoff
+.PHONY: cts global-route route eco finish gds views clock-report clock-report-fault route-image signoff
 cts: $(BACKEND_DIR)/cts.odb
+global-route: $(BACKEND_DIR)/global_route.odb
 route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
 finish: $(BACKEND_DIR)/final.odb
