@@ -270,22 +270,31 @@ proc split_gate {gate} {
   return $clones
 }
 
-# Split the gates from the leaves up
-# Gates below the root gates go first, so that the root gates then cluster
-# their clones.
+# Split the gates that synthesis inferred
+# Each root gate then stays whole at the branch point of its unit, with the
+# unit's own tree below it, so that a unit whose gate is off stops its whole
+# branch and not only its leaves.
 set clones 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst] && [lsearch $root_gates $inst] < 0} {
     incr clones [split_gate $inst]
   }
 }
-foreach inst $root_gates {
-  incr clones [split_gate $inst]
-}
 puts "cts: $clones clock gate clones"
 
-# Build the trees above the gates
+# Build each unit's tree below its root gate
 set total 0
+foreach inst $root_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [build_tree $net LEAF] buffers levels
+  incr total $buffers
+}
+puts "cts: $total buffers below the [llength $root_gates] root gates"
+
+# Build the trees above the gates
 foreach net [dict values $root_nets] {
   lassign [build_tree $net LEAF] buffers levels
   incr total $buffers

@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Times are at the slow corner (SS) for setup and
 the fast corner (FF) for hold, in ``func``, with ideal clocks until a clock tree is
-built. Area is the standard-cell and macro area over the core.
+built. Area is the standard-cell, tap and macro area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +44,30 @@ built. Area is the standard-cell and macro area over the core.
      - not run
      - 20,593
      - :doc:`r03_placement_after_port_fixes`
+   * - R04
+     - clock trees, three versions
+     - +53.5
+     - 0
+     - +9.2 after repair
+     - not run
+     - not run
+     - 2,439 hold buffers (10,747 before)
+     - :doc:`r04_clock_trees`
+   * - R05
+     - global routing; detailed routing stopped in its third iteration
+     - +40.3
+     - 0
+     - -10.2 (TNS -299.4)
+     - 0
+     - about 41,500 router markers
+     - 21,441 (52.0%)
+     - :doc:`r05_first_routing`
+   * - R06
+     - clock trees, unit gates at the branch points
+     - +5.5
+     - 0
+     - +5.4 after repair
+     - not run
+     - not run
+     - 3,121 hold buffers
+     - :doc:`r06_unit_gates_at_branch_points`

@@ -10,40 +10,53 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/placed.png" alt="Placed layout" width="420">
 
-The picture shows the placed design of run R03: the four state banks in the north
-row as two mirrored pairs around their logic channels, the candidate banks in the
-south-west, the commit bank and link RAM in the centre and the lane map on the south
-edge. The pass-through bus pins are on the west and east edges at the height of the
-state banks.
+The picture shows the placed design: the four state banks in the north row as two
+mirrored pairs around their logic channels, the candidate banks in the south-west,
+the commit bank and link RAM in the centre and the lane map on the south edge. The
+pass-through bus pins are on the west and east edges at the height of the state
+banks.
 
 ## Status
 
-The figures below come from commit `afe1a85`. The design is **not signed
-off**: it has been taken through placement only. Clock tree, routing, GDS and the
-whole sign-off run are open.
+The design is **not signed off**. Run R05 (the flow of commit `bceaa0c`) took it through
+placement, the clock trees and global routing. Detailed routing did not converge
+and was stopped, so there is no GDS, no extraction and no sign-off run yet. Run R06
+then moved the unit clock gates to the branch points of the tree, which passes the
+load power ratios, and the flow now builds that tree. Its figures are from the
+stage after the tree only.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup at SS, `func`, placed (ideal clocks) | WNS no worse than -62 ps | +141.2 ps, TNS 0 | R03 |
-| hold at FF, placed (ideal clocks) | 0 ps | -0.8 ps on 5 endpoints, left to hold repair after the tree | R03 |
-| utilization at placement | 52% | 50.0% (die 207.36 um square) | R03 |
-| SLVT share | at most 25% of cells | 10.0% | R03 (synthesis) |
-| placed cells | about 50,000 | 74,178 without taps, before the clock tree | R03, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop | R03 floorplan check |
-| bin lookup in one cycle | one cycle | met, bench and timing group `bin_lookup` | R03 |
-| clock gating | at least 92% of flops | not measured yet | open |
-| idle, quarter-load and full-load power | 15% and 40% of full load | not run | open |
+| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps after the tree | R05, R06 |
+| hold at FF, `func`, after the tree | no negative slack | +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route, left to the ECO stage | R05, open |
+| global routing overflow | none | 0, 29.5% of the derated tracks used | R05 |
+| utilization | 52% | 52.0% at global route (die 207.36 um square) | R05 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R05 `make targets` |
+| SLVT share | at most 25% of cells | 9.9% | R05 `make targets` |
+| clock skew at the flops | 40 ps | R05: 83.6 ps SS, 62.4 TT, 54.1 FF; R06: 93.1, 72.4, 63.4 (placement estimates) | `checks/clock_report.py`, open |
+| clock insertion | 350 ps | R05: 345.3 ps SS; R06: 439.9 ps SS | `checks/clock_report.py`, open |
+| placed cells | about 50,000 | 79,634 standard cells without taps, tree and hold buffers included | R05, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; flushed by `make scan-shift` | R05 |
+| idle and quarter-load power | 15% and 40% of full load | R05 tree: 23.2% and 47.4%; R06 tree: 8.5% and 39.1% (placement estimates, TT) | R05, R06 `make power-ratios` |
 | static IR drop | at most 2.4% at full load | not run | open |
-| clock skew and insertion | 40 ps and 350 ps | not run | open |
 | DRC, LVS, antennas, routing | clean | not run | open |
 
 The bench passes all eleven runs on the RTL, coverage is 100% of lines and branches,
 and mutants pass (`signoff run signoff/sutlej_hbu.toml --only
-lock,design,bench,coverage,mutants`). Both protocol models pass (`make model`). What is open is
-listed under Open items.
+lock,design,bench,coverage,mutants`). Both protocol models pass (`make model`).
+
+### RTL freeze
+
+The RTL is frozen at commit `af5b04c` (the last change to `rtl/`). From now on an
+RTL change needs a reason from a report, a review or a failing test. At placement
+(R05) the standard cells take 10,782 um2, the taps 179 um2 and the nine macros
+9,632 um2 of the 41,225 um2 core (50.0%). With the clock trees and hold buffers
+the standard cells grow to 11,629 um2, and utilization reaches the planned 52.0%
+on the 203.04 um core of the 207.36 um square die, which therefore stays as it
+is.
 
 ## Using the repository
 
@@ -55,12 +68,20 @@ you want results to outlive it.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design and lock checks, the flow through placement, the early sign-off check, the floorplan check and the four-state check |
+| `make ci` | the test command: bench, design, lock, coverage and mutant checks, the flow through placement, the early sign-off check, the floorplan check and the four-state check |
 | `make bench` | all bench runs in Verilator, one line a run |
 | `make model` | the protocol model checks with rumur (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitch, repair and detailed placement |
+| `make cts`, `global-route`, `route`, `eco`, `finish`, `gds`, `views` | the stages after placement, each restarting from the one before (see the back-end flow page) |
+| `make signoff` | everything above, then `signoff run signoff/sutlej_hbu.toml` with every group and the project's own checks |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make targets` | utilization, clock-gating share and SLVT share of a database |
+| `make clock-report` | skew and insertion at the flops from the extracted wires, at SS, TT and FF |
+| `make scan-shift` | flushes six patterns through all 17 scan chains of the final netlist |
+| `make power-ratios` | idle and quarter-load power against full load from the bench's runs on the final netlist |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
+
+Each check of the project has a `-fault` target that shows it failing on a bad input.
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
@@ -75,36 +96,52 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 | `tests/cases/` | stimulus and expected results generated by the reference model |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages, OpenDB scripts for floorplan, pins and scan |
-| `checks/` | the project's own checks: floorplan and scan, four-state, clock report |
+| `checks/` | the project's own checks: floorplan and scan, design targets, clock report, four-state, gate-level scan shift and power ratios |
 | `signoff/` | the sign-off configuration, the locked limits and the bump generator |
-| `doc/` | specification, interface, unit connections, protocol model, design review, flow, integration notes |
+| `doc/` | specification, interface, unit connections, protocol model, design review, flows before and after placement, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Open items
 
-No check of the runs made so far is open in `signoff/pending`. The whole sign-off run
-has not been made, so its misses are not listed yet.
+The project's own misses stand in `signoff/pending`, one row each with its figure.
+The whole sign-off run has not been made, because detailed routing did not finish,
+so sign-off's own misses are not listed yet.
 
-- **Size.** The design places 74,178 cells (80,342 instances with taps and macros)
+- **Detailed routing.** In R05 the router left 69,441 violations after its first
+  iteration, 41,120 after the second and about 41,500 during the third, and the run
+  was stopped. Global routing had no overflow at 29.5% use. There is no routed
+  database, GDS, extraction, view or sign-off figure yet, and the hold ECO stage
+  (`flow/eco.tcl`) has run only as a dry run on the global-route database.
+  The kinds and places of the router's markers are in run R05.
+- **Clock tree depth.** With the unit gates at the branch points (R06) the load
+  power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
+  after the tree is down to +5.5 ps. The quarter ratio has under one point of
+  margin. None of these has been measured on extracted wires.
+- **Clock skew.** 93.1 ps at SS against 40 ps (R06), from placement estimates. Part
+  of it is the 70 ps by which the tree clocks the intake entry registers and the
+  macros early, which saves about 2,000 hold buffers behind the ports. The plan's
+  skew target does not allow for such useful skew yet.
+- **Size.** The design has 79,634 standard cells without taps at global routing
   against the planned 50,000, with `NUM_BINS` already at 32, the low end of its
   range. The return unit alone synthesizes to about 38,000 cells. Run R01 has the
   cause and a proposal (retired lanes fanned out one a cycle) that needs its own
-  review before it is built.
+  review before it is built. The RTL is frozen as it is.
+- **`make signoff` from a clean checkout** has not been run. The stages after
+  placement ran one by one in R05, the routing stage failed once on a deprecated
+  flag, and its global part was reused after the stage was split.
 - **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
   in control logic (bar 14). Three survivors change only orders that the
   specification leaves free. The fourth (a BIST start held at 1 inside the hold
   logic) differs from the design only with `scan_en` at 1, which functional mode
   never has. The draw over all modules sits exactly at its bar.
-- **Clock tree, routing and sign-off.** Scripts for the clock tree, routing, GDS and
-  views exist under `flow/` and `mk/backend.mk` but have not been run end to end on
-  this design, so no routed, power, IR, DRC or LVS figure exists. `make signoff` is
-  not yet a complete run.
-- **Own target scripts.** Clock-gating share, power ratios, IR drop and the scan-shift
-  simulation have no script yet. The clock skew and insertion report
-  (`checks/clock_report.py`) is written but has not run on a built tree.
-- **Hold at FF.** Five endpoints miss by up to 0.8 ps before the clock tree.
-- **CI time.** A clean-clone run of `.ci/run` took 30 minutes, against an aim of 20:
-  placement alone is about 17 minutes and the mutants about 7.
+- **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
+  from synthesis. Their slew, capacitance and routability have not been judged by
+  sign-off yet.
+- **Scan-shift check.** The simulation compares the total of the chain lengths with
+  the netlist's scan flops, so scan inputs swapped between two chains would still
+  pass.
+- **CI time.** A clean-clone run of `.ci/run` on commit `b37236f` took 25 minutes
+  (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
   The configuration adds a `func` budget of half the core period for `scan_in` and
   `scan_out` on chains 0 to 15, because the timer checks the stitched scan inputs in
