@@ -210,10 +210,8 @@ proc build_tree {net level} {
 
 # Split each gate into one gate per cluster of its loads
 # A clone takes the gate's clock, enable and test enable and drives one
-# cluster from its middle, so every flop sits right below its gate, and the
-# depth that a unit's own tree would add moves above the gates, where the
-# whole clock shares it. A macro's gate stays beside the macro's clock pin, on
-# the register tree. Loads that are gates and loads that are flops are
+# cluster from its middle, so every flop sits right below its gate. A macro's
+# gate stays beside the macro's clock pin, on the register tree. Loads that are gates and loads that are flops are
 # clustered apart, so that balancing can delay the flops that have one gate
 # fewer above them.
 proc split_gate {gate} {
