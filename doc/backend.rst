@@ -52,12 +52,15 @@ stands at the east ``clk`` pin and drives a trunk of ``BUFx16f`` buffers every
 100 um to the middle of the sinks. ``reg_clk`` gets a ``BUFx8`` root at its pin and
 a tree of its own.
 
-Every clock gate is split into clones. Each clone drives at most 24 flops or
-8 gates within 20 um and stands in the middle of them, so a unit gate ends up at the
-branch points of its unit's tree. The gates that drive SRAM clock pins stay beside
-their macros and hang on the register tree like any other gate. Clones are sized
-by load and moved to SLVT. Leaf buffers (``BUFx12f``) drive clusters of clones,
-and branch buffers (``BUFx16f``) drive clusters of leaf buffers.
+The 43 gates on the root nets (the unit, table, port and macro gates of the RTL)
+stay whole. Each stands in the middle of its loads and drives a tree of its own, so
+a unit whose gate is off stops its whole branch. The gates that synthesis inferred
+for single registers are split into clones. Each clone drives at most 24 flops or
+8 gates within 20 um and stands in the middle of them. The gates that drive SRAM
+clock pins stay beside their macros and hang on the register tree like any other
+gate. Gates are sized by load and moved to SLVT. Leaf buffers (``BUFx12f``) drive
+clusters of clones and flops, and branch buffers (``BUFx16f``) drive clusters of
+leaf buffers, below each unit gate and above the unit gates alike.
 
 Balancing adds ``BUFx2`` delay buffers in front of gate clock pins and of flops that
 a tree buffer drives directly, never in front of a tree buffer, whose edge they
