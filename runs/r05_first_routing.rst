@@ -146,3 +146,24 @@ Each iteration took about 20 minutes. The run was stopped during the third
 iteration, so the ECO, the final database, the GDS, the views and the sign-off run
 were not reached.
 
+A second run of the first two iterations at twelve threads wrote the router's
+markers. They are spacing, end-of-line and short markers on M2 to M4, not a single
+rule:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0   1142      0    959      0
+   EOL                  0   2607      0   1179      0    959      0    267
+   Metal Spacing       14   1011      0   2310      0    606      0    232
+   Short                0   3332    190   2079     32   1444     44    391
+   eolKeepOut           0  10758      0   3852      0   4877      0   1383
+
+Counted in 20 um tiles, 27,000 of the 29,944 markers in the report lie in one
+area east of the lane map, from x = 120 to 200 um and y = 20 to 80 um. That area
+holds 13,329 logic cells that synthesis left unnamed, beside 688 cells of the
+return unit and 135 of dispatch, in 4,200 um2: 3.2 cells per um2 at 47% cell area,
+against 2.5 over the core outside the macros. Global routing, which counts tracks and not pins, saw no overflow
+there. The next placement must spread this logic: cell padding or a lower
+target density for it, or a smaller return unit, which R01 proposes.
+
