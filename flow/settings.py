@@ -46,8 +46,9 @@ RESET_SYNCS = ["u_reset_sync.", "u_reg_reset_sync."]
 
 # Outline
 # CORE_SIDE holds the core side in um once the RTL is frozen. Until then it is
-# None and the core follows the cell area.
-CORE_SIDE = None
+# None and the core follows the cell area. The frozen RTL gives 203.04 um,
+# which utilization reaches 52% on once the tree and hold buffers are placed.
+CORE_SIDE = 203.04
 UTILISATION = 0.52
 ADDED_CELLS = 9500
 ADDED_CELL_MASTER = "BUFx2_ASAP7_75t_L"
