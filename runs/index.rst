@@ -63,11 +63,11 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 21,441 (52.0%)
      - :doc:`r05_first_routing`
    * - R06
-     - clock trees, unit gates at the branch points
-     - +5.5
+     - clock trees, unit gates at the branch points; global routing
+     - +8.3
      - 0
-     - +5.4 after repair
-     - not run
+     - -69.3 (TNS -4,668)
+     - 0
      - not run
      - 3,121 hold buffers
      - :doc:`r06_unit_gates_at_branch_points`

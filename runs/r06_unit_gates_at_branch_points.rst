@@ -69,6 +69,12 @@ is deeper, though, since each unit's tree now hangs below its gate:
      - 883
      - 279
 
+``make cts`` and ``make global-route`` then ran the flow itself at four and eight
+threads. The tree stage gave the same figures as the three-thread run. Global
+routing had no overflow (29.7% of the derated tracks used) and ended with +8.3 ps
+of setup at SS and -69.3 ps of hold at FF (TNS -4,668 ps), worst from
+``intake_data`` into the intake entry registers, which the hold ECO must repair.
+
 The power ratios are specification targets and now pass, so the flow keeps the
 unit gates at the branch points. The insertion is 90 ps over the plan's 350 ps,
 and the setup margin at SS is down to 5.5 ps before routing, which the next runs

@@ -21,18 +21,18 @@ banks.
 The design is **not signed off**. Run R05 (the flow of commit `bceaa0c`) took it through
 placement, the clock trees and global routing. Detailed routing did not converge
 and was stopped, so there is no GDS, no extraction and no sign-off run yet. Run R06
-then moved the unit clock gates to the branch points of the tree, which passes the
+(the flow of commit `a6a589a`) then moved the unit clock gates to the branch points of the tree, which passes the
 load power ratios, and the flow now builds that tree. Its figures are from the
-stage after the tree only.
+tree and global routing.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps after the tree | R05, R06 |
-| hold at FF, `func`, after the tree | no negative slack | +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route, left to the ECO stage | R05, open |
-| global routing overflow | none | 0, 29.5% of the derated tracks used | R05 |
+| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps and +8.3 ps | R05, R06 |
+| hold at FF, `func`, after the tree | no negative slack | R05: +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route; R06: +5.4 ps and -69.3 ps (TNS -4,668 ps), left to the ECO stage | R05, R06, open |
+| global routing overflow | none | 0 (R05 29.5%, R06 29.7% of the derated tracks used) | R05, R06 |
 | utilization | 52% | 52.0% at global route (die 207.36 um square) | R05 `make targets` |
 | clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R05 `make targets` |
 | SLVT share | at most 25% of cells | 9.9% | R05 `make targets` |
@@ -56,7 +56,7 @@ RTL change needs a reason from a report, a review or a failing test. At placemen
 9,632 um2 of the 41,225 um2 core (50.0%). With the clock trees and hold buffers
 the standard cells grow to 11,629 um2, and utilization reaches the planned 52.0%
 on the 203.04 um core of the 207.36 um square die, which therefore stays as it
-is.
+is. `CORE_SIDE` in `flow/settings.py` now holds that side.
 
 ## Using the repository
 
@@ -142,7 +142,7 @@ so sign-off's own misses are not listed yet.
 - **Scan-shift check.** The simulation compares the total of the chain lengths with
   the netlist's scan flops, so scan inputs swapped between two chains would still
   pass.
-- **CI time.** A clean-clone run of `.ci/run` on commit `b37236f` took 25 minutes
+- **CI time.** A clean-clone run of `.ci/run` on commit `a6a589a` took 23 minutes
   (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
   The configuration adds a `func` budget of half the core period for `scan_in` and
