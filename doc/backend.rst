@@ -16,9 +16,12 @@ reruns only when that record changes.
    * - ``make cts``
      - ``flow/cts.tcl``
      - ``build/flow/cts.odb``
+   * - ``make global-route``
+     - ``flow/global_route.tcl``
+     - ``global_route.odb``
    * - ``make route``
      - ``flow/route.tcl``
-     - ``global_route.odb``, ``route.odb``
+     - ``route.odb``
    * - ``make eco``
      - ``flow/eco.tcl``
      - ``eco.odb``
@@ -35,8 +38,8 @@ reruns only when that record changes.
      - all of the above, then sign-off and the project's checks
      - ``build/signoff/``, ``build/checks/``, ``build/gatesim/``
 
-The clock tree stage runs at ``NUM_THREADS`` (4). Routing and the ECO run at
-``ROUTE_THREADS`` (8). Results depend on the thread count, so compare runs only at
+The clock tree stage runs at ``NUM_THREADS`` (4). Global and detailed routing and
+the ECO run at ``ROUTE_THREADS`` (8). Results depend on the thread count, so compare runs only at
 the same counts.
 
 Clock trees
@@ -83,7 +86,8 @@ Routing
 
 Global routing keeps 30% of M2, 25% of M3 and 20% of M4 to M7 free for pin
 access, and fails on any overflow. The stage then repairs design rules and setup
-on the global-route parasitics and saves ``global_route.odb``. Hold waits for the
+on the global-route parasitics and saves ``global_route.odb``, from which the
+detailed routing stage starts. Hold waits for the
 ECO stage, because each hold buffer at this point reroutes its nets globally, and
 such a repair did not finish within 35 minutes. Detailed routing runs on M2 to M7
 and reaches pins on M1. M8 and M9 carry only the supply mesh. The kit has no
