@@ -164,6 +164,23 @@ area east of the lane map, from x = 120 to 200 um and y = 20 to 80 um. That area
 holds 13,329 logic cells that synthesis left unnamed, beside 688 cells of the
 return unit and 135 of dispatch, in 4,200 um2: 3.2 cells per um2 at 47% cell area,
 against 2.5 over the core outside the macros. Global routing, which counts tracks and not pins, saw no overflow
-there. The next placement must spread this logic: cell padding or a lower
-target density for it, or a smaller return unit, which R01 proposes.
+there.
+
+A second try placed every cell with one site of padding on each side, with the tree
+of R06, and routed the first two iterations again at twelve threads. It changed
+nothing: 68,987 and 41,075 markers. Of the 22,460 markers in the same area, 6 lie on
+the lane map's pin nets and 620 on the supply, and the rest on ordinary logic nets.
+The cells there differ from the rest of the core:
+
+.. code-block:: text
+
+   AO32x1          32.2% in hotspot    4.0% elsewhere
+   OR4x1            9.8% in hotspot    1.3% elsewhere
+   AO221x1          8.0% in hotspot    0.7% elsewhere
+   AO22x1           2.5% in hotspot    0.4% elsewhere
+
+Synthesis built this logic mostly from five- and six-pin AND-OR cells, whose pins
+crowd M1 and whose access vias then collide on M2 to M4. The next run should keep
+synthesis off ``AO32x1``, ``AO221x1`` and ``OR4x1`` or pad those masters alone, and
+judge the result by the markers of the first routing iteration in this area.
 

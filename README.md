@@ -114,7 +114,10 @@ so sign-off's own misses are not listed yet.
   (`flow/eco.tcl`) has run only as a dry run on the global-route database.
   About 27,000 of its 30,000 markers lie in one 80 by 60 um area east of the lane
   map, where 14,000 small cells, most of them next to the return unit's
-  registers, stand at 3.2 cells per um2. The next placement must spread that logic (run R05).
+  registers, stand at 3.2 cells per um2. A third of them are `AO32x1`, and
+  `OR4x1` and `AO221x1` are far more common there than elsewhere. Padding every
+  cell by one site changed nothing, so the next run keeps synthesis off those
+  five- and six-pin cells or pads them alone (run R05).
 - **Clock tree depth.** With the unit gates at the branch points (R06) the load
   power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
   after the tree is down to +5.5 ps. The quarter ratio has under one point of
