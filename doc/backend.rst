@@ -141,8 +141,11 @@ at the end. Each check has a ``-fault`` target that shows it failing on a bad in
      - cells, taps and macros fill 46% to 58% of the core, at least 92% of flops are
        behind a clock gate, and SLVT is at most 25% of the standard cells
    * - ``make scan-shift``
-     - six patterns flush through all 17 chains of the final netlist and the chain
-       lengths add up to its scan flops
+     - every chain traced in the final netlist from its ``scan_in`` to its own
+       ``scan_out`` has the length and polarity that the simulation measures, six
+       patterns flush through each without error, chains 0 to 15 on ``clk`` differ by
+       at most one flop, chain 16 holds every ``reg_clk`` flop, and only the reset
+       synchronizer flops are on no chain
    * - ``make power-ratios``
      - standard-cell power of the bench's idle run is at most 15% of the workload
        run, and of the quarter run at most 40%, at TT with the extracted wires

@@ -6,6 +6,7 @@ SPEF ?= $(BUILD)/views/sutlej_hbu.spef
 ODB ?= $(BUILD)/flow/final.odb
 GATESIM_CELLS := $(GATESIM_DIR)/cells/asap7_cells.v
 GATESIM_FAULT_CHAIN ?= 5
+GATESIM_SWAP_CHAIN ?= 12
 
 # Power targets, as ratios to full load in percent
 IDLE_POWER_MAX_PCT ?= 15
@@ -38,36 +39,54 @@ gatesim-netlist:
 	@mkdir -p $(GATESIM_DIR)/netlist
 	NETLIST_ODB=$(ODB) NETLIST_OUT=$(GATESIM_DIR)/netlist/$(basename $(notdir $(ODB))).v $(OPENROAD) checks/gatesim/write_netlist.tcl
 
-# Flush patterns through all 17 chains
+# Trace all 17 chains in the netlist and flush patterns through them
 scan-shift: $(GATESIM_CELLS)
 	python3 checks/gatesim/scan_shift.py $(NETLIST) --cells $(GATESIM_CELLS) --folder $(GATESIM_DIR)/scan_shift
 
-# Show that missing cell models and a cut chain fail
-# One flop in the middle of a chain gets its own QN on SI, which breaks the
-# chain there, and the simulation must fail on that chain alone.
+# Run the check on a faulty netlist, which must fail on exactly the given chains
+# The simulation must also see the fault by itself, so every failing chain
+# needs a reason from the testbench besides the one from the trace.
+SCAN_SHIFT_FAULT = $(GATESIM_DIR)/scan_shift_fault
+
+define scan_shift_fault
+if python3 checks/gatesim/scan_shift.py $(SCAN_SHIFT_FAULT)/$(1).v --cells $(GATESIM_CELLS) \
+    --folder $(SCAN_SHIFT_FAULT)/$(1) >$(SCAN_SHIFT_FAULT)/$(1).log 2>&1; then \
+    cat $(SCAN_SHIFT_FAULT)/$(1).log; \
+    echo "scan-shift-fault: the $(1) netlist passed"; exit 1; \
+fi; \
+grep -E '^scan_shift: (FAIL|PASS chain)' $(SCAN_SHIFT_FAULT)/$(1).log; \
+expected=$$(printf '%s\n' $(2) | sort -n | xargs); \
+failed=$$(sed -n 's/^scan_shift: FAIL chain \([0-9]*\) .*/\1/p' $(SCAN_SHIFT_FAULT)/$(1).log | sort -n | xargs); \
+traced=$$(grep -cE '^scan_shift: FAIL chain [0-9]+ .*(the trace |reaches scan_out)' $(SCAN_SHIFT_FAULT)/$(1).log); \
+simulated=$$(grep -cE '^scan_shift: FAIL chain [0-9]+ .*(simulation: |carries the patterns|bits wrong)' $(SCAN_SHIFT_FAULT)/$(1).log); \
+if [ "$$failed" = "$$expected" ] && [ "$$traced" -eq $(words $(2)) ] && [ "$$simulated" -eq $(words $(2)) ]; then \
+    echo "scan-shift-fault: the $(1) netlist failed on exactly the chains $$expected, in the trace and in the simulation"; \
+else \
+    echo "scan-shift-fault: the $(1) netlist failed chains '$$failed', $$traced in the trace and $$simulated in the simulation, not chains $$expected in both"; \
+    exit 1; \
+fi
+endef
+
+# Show that missing cell models, a cut chain and two swapped chains fail
+# One flop in the middle of a chain gets its own QN on SI, which breaks that
+# chain alone. Then two flops at equal depth in two chains trade their SI nets,
+# which keeps the total of flops on chains and must fail both chains.
 scan-shift-fault: $(GATESIM_CELLS)
-	@mkdir -p $(GATESIM_DIR)/scan_shift_fault
-	@: >$(GATESIM_DIR)/scan_shift_fault/no_cells.v
-	@if python3 checks/gatesim/scan_shift.py $(NETLIST) --cells $(GATESIM_DIR)/scan_shift_fault/no_cells.v \
-	    --folder $(GATESIM_DIR)/scan_shift_fault >$(GATESIM_DIR)/scan_shift_fault/models.log 2>&1 \
-	    || ! grep -q '^scan_shift: FAIL, [0-9]* cell types have no model' $(GATESIM_DIR)/scan_shift_fault/models.log; then \
-	    cat $(GATESIM_DIR)/scan_shift_fault/models.log; \
+	@mkdir -p $(SCAN_SHIFT_FAULT)
+	@: >$(SCAN_SHIFT_FAULT)/no_cells.v
+	@if python3 checks/gatesim/scan_shift.py $(NETLIST) --cells $(SCAN_SHIFT_FAULT)/no_cells.v \
+	    --folder $(SCAN_SHIFT_FAULT)/models >$(SCAN_SHIFT_FAULT)/models.log 2>&1 \
+	    || ! grep -q '^scan_shift: FAIL, [0-9]* cell types have no model' $(SCAN_SHIFT_FAULT)/models.log; then \
+	    cat $(SCAN_SHIFT_FAULT)/models.log; \
 	    echo "scan-shift-fault: the netlist passed without cell models"; exit 1; \
 	fi; \
-	grep '^scan_shift: FAIL' $(GATESIM_DIR)/scan_shift_fault/models.log
-	@python3 checks/gatesim/cut_chain.py $(NETLIST) $(GATESIM_DIR)/scan_shift_fault/cut.v --chain $(GATESIM_FAULT_CHAIN)
-	@if python3 checks/gatesim/scan_shift.py $(GATESIM_DIR)/scan_shift_fault/cut.v --cells $(GATESIM_CELLS) \
-	    --folder $(GATESIM_DIR)/scan_shift_fault >$(GATESIM_DIR)/scan_shift_fault/check.log 2>&1; then \
-	    cat $(GATESIM_DIR)/scan_shift_fault/check.log; \
-	    echo "scan-shift-fault: the cut chain passed"; exit 1; \
-	fi; \
-	grep -E '^scan_shift: (FAIL|PASS chain)' $(GATESIM_DIR)/scan_shift_fault/check.log; \
-	failed=$$(grep -cE '^scan_shift: FAIL chain [0-9]+ ' $(GATESIM_DIR)/scan_shift_fault/check.log); \
-	if [ "$$failed" -eq 1 ] && grep -q '^scan_shift: FAIL chain $(GATESIM_FAULT_CHAIN) ' $(GATESIM_DIR)/scan_shift_fault/check.log; then \
-	    echo "scan-shift-fault: the simulation failed chain $(GATESIM_FAULT_CHAIN) alone, as it must"; \
-	else \
-	    echo "scan-shift-fault: the simulation did not fail on chain $(GATESIM_FAULT_CHAIN) alone"; exit 1; \
-	fi
+	grep '^scan_shift: FAIL' $(SCAN_SHIFT_FAULT)/models.log
+	@python3 checks/gatesim/cut_chain.py $(NETLIST) $(SCAN_SHIFT_FAULT)/cut.v --chain $(GATESIM_FAULT_CHAIN)
+	@$(call scan_shift_fault,cut,$(GATESIM_FAULT_CHAIN))
+	@python3 checks/gatesim/cut_chain.py $(NETLIST) $(SCAN_SHIFT_FAULT)/swap.v --chain $(GATESIM_FAULT_CHAIN) \
+	    --swap-with $(GATESIM_SWAP_CHAIN)
+	@$(call scan_shift_fault,swap,$(GATESIM_FAULT_CHAIN) $(GATESIM_SWAP_CHAIN))
+	@echo "scan-shift-fault: all three faults failed, as they must"
 
 # Standard-cell power of the idle, quarter and full-load runs
 # A placed database has no parasitics yet, so run it with SPEF= to estimate the

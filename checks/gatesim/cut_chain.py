@@ -1,4 +1,4 @@
-# Scan chain cut for the fault run
+# Scan chain faults for the fault run
 
 import argparse
 import os
@@ -15,11 +15,16 @@ PIN = re.compile(r"\.([A-Za-z0-9_]+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 FOLLOW = ("BUF", "HB", "INV")
 BACKSLASH = "\\"
 
-parser = argparse.ArgumentParser(description="Copy a netlist with one scan chain cut in its middle.")
+parser = argparse.ArgumentParser(description="Copy a netlist with one scan chain cut in its middle, "
+                                             "or with the scan inputs of two chains swapped.")
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--chain", type=int, default=5)
+parser.add_argument("--swap-with", type=int, metavar="CHAIN",
+                    help="swap the SI nets of the middle flop of --chain and the flop at the same depth of CHAIN")
 args = parser.parse_args()
+if args.swap_with == args.chain:
+    g.stop(NAME, f"chain {args.chain} cannot swap with itself")
 
 if not os.path.exists(args.netlist):
     g.stop(NAME, f"no netlist {args.netlist}")
@@ -58,20 +63,47 @@ def next_flop(net):
     return None
 
 
-chain = []
-flop = next_flop(f"scan_in[{args.chain}]")
-while flop is not None and flop not in chain and "QN" in instances[flop][2]:
-    chain.append(flop)
-    flop = next_flop(instances[flop][2]["QN"][0])
-if len(chain) < 3:
-    g.stop(NAME, f"found {len(chain)} flops on chain {args.chain} from scan_in[{args.chain}]")
+def walk(number):
+    members = []
+    flop = next_flop(f"scan_in[{number}]")
+    while flop is not None and flop not in members and "QN" in instances[flop][2]:
+        members.append(flop)
+        flop = next_flop(instances[flop][2]["QN"][0])
+    if len(members) < 3:
+        g.stop(NAME, f"found {len(members)} flops on chain {number} from scan_in[{number}]")
+    return members
+
+
+def connect(text, changes):
+    """Put new nets on pins, given as (start, end, net) spans of the text."""
+    for start, end, net in sorted(changes, reverse=True):
+        text = text[:start] + (net + " " if net.startswith(BACKSLASH) else net) + text[end:]
+    return text
+
+
+chain = walk(args.chain)
+
+# Swap the scan inputs of two flops at equal depth
+# Each chain then runs into the other's tail, so both end on the wrong
+# scan_out while the total of flops stays the same.
+if args.swap_with is not None:
+    other = walk(args.swap_with)
+    depth = min(len(chain), len(other)) // 2
+    first, second = instances[chain[depth]], instances[other[depth]]
+    _, first_start, first_end = first[2]["SI"]
+    _, second_start, second_end = second[2]["SI"]
+    text = connect(text, [(first_start, first_end, second[2]["SI"][0]), (second_start, second_end, first[2]["SI"][0])])
+    with open(args.output, "w") as channel:
+        channel.write(text)
+    g.say(NAME, f"swapped the SI nets of flop {depth} of chain {args.chain} ({first[1].lstrip(BACKSLASH)}) "
+                f"and flop {depth} of chain {args.swap_with} ({second[1].lstrip(BACKSLASH)})")
+    g.say(NAME, f"wrote {args.output}")
+    sys.exit(0)
 
 # Feed the middle flop its own QN
 master, name, pins = instances[chain[len(chain) // 2]]
 old, start, end = pins["SI"]
-own = pins["QN"][0]
-replacement = own + " " if own.startswith("\\") else own
-text = text[:start] + replacement + text[end:]
+text = connect(text, [(start, end, pins["QN"][0])])
 with open(args.output, "w") as channel:
     channel.write(text)
 g.say(NAME, f"cut chain {args.chain} of {len(chain)} flops at flop {len(chain) // 2} ({name.lstrip(BACKSLASH)}), "

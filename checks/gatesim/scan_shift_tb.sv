@@ -2,7 +2,6 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 17;
-  localparam int REGISTER_CHAIN = 16;
   localparam int PATTERNS = 6;
 
   real period_ns = 10.0;
@@ -52,9 +51,8 @@ module scan_shift_tb;
   bit inverted [CHAINS];
   bit broken [CHAINS];
   int mismatches [CHAINS][PATTERNS];
+  int origin [CHAINS];
   string first_mismatch [CHAINS];
-  bit stream [CHAINS][$];
-  int failures = 0;
 
   function automatic string pattern_name(int pattern);
     case (pattern)
@@ -70,10 +68,6 @@ module scan_shift_tb;
   function automatic string polarity(bit inverting);
     if (inverting) return "inverted";
     return "true";
-  endfunction
-
-  function automatic string clock_of(int chain);
-    return chain == REGISTER_CHAIN ? "reg_clk" : "clk";
   endfunction
 
   // Drive one bit into every chain, sample the outputs, then pulse both clocks
@@ -144,25 +138,25 @@ module scan_shift_tb;
       inverted[chain] = outputs_at_rest[chain];
       broken[chain] = 1'b1;
       if (changes[chain] == 0) begin
-        $display("scan_shift: FAIL chain %0d on %s: no marker within %0d cycles", chain, clock_of(chain), limit + 1);
-        failures++;
+        $display("scan_shift: chain %0d simulated: no marker within %0d cycles", chain, limit + 1);
       end else if (changes[chain] > 1 || length[chain] == 0) begin
-        $display("scan_shift: FAIL chain %0d on %s: scan_out left its flushed value in %0d cycles, first in cycle %0d",
-                 chain, clock_of(chain), changes[chain], length[chain]);
-        failures++;
+        $display("scan_shift: chain %0d simulated: scan_out left its flushed value in %0d cycles, first in cycle %0d",
+                 chain, changes[chain], length[chain]);
       end else begin
         broken[chain] = 1'b0;
         if (length[chain] > longest) longest = length[chain];
       end
     end
 
-    // Build the pattern streams
-    segment = longest + 4;
+    // Size the pattern segments
+    // Each bit is computed when it is needed rather than kept in one queue per
+    // chain, because Verilator 5.046 fills each queue of an array of queues with
+    // the contents of the ones before it, which gave every chain the stream of
+    // chain 0. A segment also holds every chain's walking one.
+    segment = (longest > CHAINS ? longest : CHAINS) + 4;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-        mismatches[chain][pattern] = 0;
-        for (int i = 0; i < segment; i++) stream[chain].push_back(pattern_bit(pattern, chain, i));
-      end
+      origin[chain] = -1;
+      for (int pattern = 0; pattern < PATTERNS; pattern++) mismatches[chain][pattern] = 0;
     end
 
     // Shift the patterns and compare each output with its input L cycles before
@@ -171,14 +165,18 @@ module scan_shift_tb;
     $display("scan_shift: shifting %0d patterns of %0d bits", PATTERNS, segment);
     for (int t = 0; t < PATTERNS * segment; t++) begin
       logic [16:0] bits;
-      for (int chain = 0; chain < CHAINS; chain++) bits[chain] = stream[chain][t];
+      for (int chain = 0; chain < CHAINS; chain++) bits[chain] = pattern_bit(t / segment, chain, t % segment);
       shift(bits, seen);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int source;
         bit expected;
         if (broken[chain]) continue;
         source = t - length[chain];
-        expected = (source >= 0 ? stream[chain][source] : 1'b0) ^ inverted[chain];
+        expected = (source >= 0 ? pattern_bit(source / segment, chain, source % segment) : 1'b0) ^ inverted[chain];
+
+        // Tell the source chain from where its walking one arrives
+        if (source / segment == 3 && (seen[chain] ^ inverted[chain]) && origin[chain] < 0)
+          origin[chain] = source % segment - 1;
         if (seen[chain] !== expected) begin
           int pattern;
           pattern = source >= 0 ? source / segment : 0;
@@ -193,25 +191,16 @@ module scan_shift_tb;
     // Report each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       int total;
-      string detail;
+      string source;
       if (broken[chain]) continue;
       total = 0;
       for (int pattern = 0; pattern < PATTERNS; pattern++) total += mismatches[chain][pattern];
-      detail = $sformatf("chain %0d on %s: %0d flops, scan_out %s", chain, clock_of(chain), length[chain],
-                         polarity(inverted[chain]));
-      if (inverted[chain] != bit'(length[chain] % 2)) begin
-        $display("scan_shift: FAIL %s, but %0d QN stages should leave it %s", detail, length[chain],
-                 polarity(bit'(length[chain] % 2)));
-        failures++;
-      end else if (total != 0) begin
-        $display("scan_shift: FAIL %s, %0d mismatches, %s", detail, total, first_mismatch[chain]);
-        failures++;
-      end else begin
-        $display("scan_shift: PASS %s, %0d bits compared", detail, PATTERNS * segment);
-      end
+      source = origin[chain] < 0 ? "no walking one" : $sformatf("walking one from scan_in[%0d]", origin[chain]);
+      $display("scan_shift: chain %0d simulated: %0d flops, %s, scan_out %s, %0d of %0d bits wrong", chain,
+               length[chain], source, polarity(inverted[chain]), total, PATTERNS * segment);
+      if (total != 0) $display("scan_shift: chain %0d mismatches %s", chain, first_mismatch[chain]);
     end
-    if (failures == 0) $display("scan_shift: PASS, all %0d chains", CHAINS);
-    else $display("scan_shift: FAIL, %0d of %0d chains", failures, CHAINS);
+    $display("scan_shift: simulated %0d chains", CHAINS);
     $finish;
   end
 

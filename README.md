@@ -142,9 +142,12 @@ so sign-off's own misses are not listed yet.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
   from synthesis. Their slew, capacitance and routability have not been judged by
   sign-off yet.
-- **Scan-shift check.** The simulation compares the total of the chain lengths with
-  the netlist's scan flops, so scan inputs swapped between two chains would still
-  pass.
+- **Scan-shift check.** Each chain is now traced in the netlist and held to its own
+  simulated length, and scan inputs swapped between two chains fail both chains
+  (`make scan-shift-fault`). The earlier testbench fed every chain the patterns of
+  chain 0, because Verilator 5.046 copies each queue of an array of queues into the
+  next, so two swapped chains looked the same. The simulated and traced lengths
+  come from the same netlist, so no fault target shows them disagreeing.
 - **CI time.** A clean-clone run of `.ci/run` on commit `a6a589a` took 23 minutes
   (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
