@@ -100,11 +100,19 @@ Hold ECO
 the new buffers with every routed cell locked. Only the nets of new buffers lose
 their wires, and incremental global and detailed routing route them again.
 
+The clock tree stage names each clock net after its driver, and a SPEF node of
+such a net reads as a pin of that instance, so the timer would drop the net's
+parasitics. The stage therefore renames these nets (``NAME_net``) before it
+extracts. If the detailed router stops on a pin without access point
+(DRT-1231) of a net that the ECO did not touch, that net's wires are removed as
+well, its guides are kept, and the router runs again.
+
 Finishing and GDS
 -----------------
 
-``flow/finish.tcl`` fills the rows with ``FILLER`` cells, checks that every net is
-routed, and writes the final database, DEF and netlist before any extraction.
+``flow/finish.tcl`` fills the rows with ``FILLER`` cells in all three threshold
+voltages, checks that every net is routed, and writes the final database, DEF and
+netlist before any extraction.
 ``flow/gds.py`` streams the DEF with KLayout and merges the kit's cell layouts. The
 fakeram macros have no layout in the kit, so they stay empty cells in the GDS, and
 DRC and LVS see them as black boxes. The script fails on any other empty cell and

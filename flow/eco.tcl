@@ -8,6 +8,20 @@ set report_dir $flow_dir/reports
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
 
+# Give clock nets names of their own
+# The tree stage names each clock net after its driver. A SPEF node of such a
+# net reads as a pin of the instance, so the timer would drop its parasitics,
+# and Verilator rejects an instance and a net of one name.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: renamed $renamed nets that shared an instance's name"
+
 # Time with extracted wires
 # The platform's rules give one extraction, which stands in both corners.
 define_process_corner -ext_model_index 0 X
@@ -21,55 +35,113 @@ puts [format "eco: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_tns -min -digits 1
 
-# Keep the routed cells where they are
+# Note each routed cell
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [$inst getPlacementStatus]
+  dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout
+# The constraints hold scan_en and test_mode at 0, which keeps repair_design off
+# their nets, and the tree stage hangs the SE pins of its clock gate clones on
+# those nets without buffers.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair hold on the routed wires
-global_route -start_incremental
 unset_dont_use $::env(CTS_HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Place only the new buffers
-# Routed cells are locked while the new ones are legalised, so that only the
-# nets of new buffers lose their wires.
+# Place only new and resized cells
+# Every other routed cell is locked while they are legalised, so that only
+# their nets lose their wires.
 foreach inst [$block getInsts] {
-  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $old_insts $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-set new_nets [dict create]
+set changed_nets [dict create]
+set new_masters [dict create]
 set new_count 0
+set changed_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_insts $name]} {
-    $inst setPlacementStatus [dict get $old_insts $name]
-    continue
+    lassign [dict get $old_insts $name] status master location
+    $inst setPlacementStatus $status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed_count
+  } else {
+    incr new_count
+    dict incr new_masters [[$inst getMaster] getName]
   }
-  incr new_count
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set new_nets [$net getName] $net
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-foreach net [dict values $new_nets] {
+foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $new_count new cells, [dict size $new_nets] nets to route again"
+puts "eco: $new_count new cells, $changed_count resized or moved, [dict size $changed_nets] nets to route again"
+dict for {master count} $new_masters {
+  puts "eco: $count $master"
+}
 check_placement -verbose
 global_connect
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+puts "eco: global routing of the changed nets done"
+
+# Route in detail
+# The router can stop on a pin without access point (DRT-1231) of a net that
+# the ECO did not touch. That net loses its wires too, keeps its guides, and
+# the router starts again. Each start repeats pin access, which takes half an
+# hour on this design, so five starts are the most.
+file delete -force $report_dir/eco_drc.rpt
+for {set start 1} {1} {incr start} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    if {![regexp {^(.*)/([^/]+)$} $pin match inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {$nets eq {} || $start >= 5} {
+    error "eco: detailed routing failed: $message"
+  }
+  foreach net $nets {
+    puts "eco: [$net getName] has a pin without access point, its wires are routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Count the router's violations
 set markers 0

@@ -6,6 +6,6 @@ file mkdir doc/images
 save_image -resolution 0.25 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
-  -display_option {{Physical/Fill cells} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   doc/images/routed.png
 puts "route_image: wrote doc/images/routed.png"

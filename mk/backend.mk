@@ -45,7 +45,9 @@ CLOCK_SKEW_PS ?= 40
 CLOCK_INSERTION_PS ?= 350
 
 # Routing and finishing
-export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Every threshold voltage in use needs its own fillers, or the filler placer
+# stops on the first gap that it cannot match (DPL-0050).
+export FILL_CELLS ?= $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export ROUTE_ITERATIONS ?= 64
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
