@@ -174,8 +174,11 @@ Placement
 ~~~~~~~~~
 
 ``flow/global_place.tcl`` removes the synthesis buffers and runs timing-driven
-global placement at a target density of 0.60 with the slow corner. Fixed fillers
-hold each macro's hold strip during this step and are removed before legalisation.
+global placement at a target density of 0.60 with the slow corner. Each cell is
+padded by two sites on either side during this step only, because the slot fan-out
+of return matching otherwise packs about 20 pins per um2 east of the lane map, more
+than the detailed router can connect on M2 to M4 (run R07). Fixed fillers hold each
+macro's hold strip during this step and are removed before legalisation.
 
 ``flow/scan_stitch.py`` then orders the flops into chains by location. The flops on
 ``clk`` fall into a 4 by 4 grid of regions of equal count, and each region is one

@@ -173,10 +173,11 @@ route-image: $(BACKEND_DIR)/final.odb
 # Rebuild everything, run sign-off, then the project's own checks
 # Every check runs even after one fails, and the target fails at the end.
 SIGNOFF_CHECKS := check-floorplan clock-report targets scan-shift power-ratios
+SIGNOFF_JOBS ?= 8
 
 signoff: $(BACKEND_DIR)/final.gds $(VIEW_FILES)
 	@failed=""; \
-	signoff run signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

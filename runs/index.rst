@@ -71,3 +71,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - not run
      - 3,121 hold buffers
      - :doc:`r06_unit_gates_at_branch_points`
+   * - R07
+     - global placement padded by two sites; global routing; detailed routing
+     - +6.7
+     - 0
+     - -88.6 (TNS -8,756)
+     - 0
+     - 47,506 router markers after iteration 0 (69,441 in R06)
+     - 3,402 hold buffers
+     - :doc:`r07_routing_hotspot`
