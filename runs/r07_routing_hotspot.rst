@@ -102,3 +102,56 @@ now pads every cell by two sites during global placement only.
 
 Global routing of the padded placement had no overflow. Hold at FF was -88.6 ps
 (TNS -8,756 ps) at global route, left to the hold ECO as before.
+
+Stages after routing on a dirty database
+----------------------------------------
+
+While the attempts ran, the stages after routing ran for the first time, on the
+database of R05's stopped routing (two router iterations, about 41,000 markers), to
+find their faults before a clean database exists. Each script ran with the flow's
+environment at one or two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - hold ECO
+     - killed at 45 min
+     - 2,606 clock nets named after their driver lost their parasitics, because a
+       SPEF node of such a net reads as a pin of that instance. After renaming, hold
+       before repair read -12.6 ps (TNS -976 ps) instead of -4.8 ps. The router then
+       ran out of memory at 15 GB in its first iteration, with other runs on the
+       machine.
+   * - finish
+     - 406 s
+     - stopped on DPL-0050 until fillers of every threshold voltage were listed
+   * - GDS
+     - 61 s
+     - the kit's cell layouts merged, the four fakeram types left empty
+   * - views
+     - 102 s, then 101, 130 and 127 s for SS, TT and FF
+     - clock to ``dispatch_valid`` 500, 377 and 310 ps
+   * - route picture
+     - 11 s
+     - failed on the fill-cell display control (GUI-0013) until it was renamed
+
+``signoff run --only function,logic,timing,layout,project`` on that database, at one
+core, was stopped after two hours in the function group. Of the checks that had
+finished, these failed:
+
+.. code-block:: text
+
+   fail constant_output: 6 constant outputs not listed under [[allow]] what = "constant_output": dispatch_data[141], dispatch_data[142], reg_rdata[11], reg_rdata[13], reg_rdata[15] and 1 more
+   fail unread_input: 26 unread inputs not listed under [[allow]] what = "unread_input": intake_data[669], intake_data[670], intake_data[671], reg_wdata[10], reg_wdata[11] and 21 more
+   fail hold/shift/FF: -0.012564 ns (at least 0), u_intake.entry1[398]_reg/QN to u_state_store.g_state[3].u_state_bank.u_macro/wd_in[14]; 141 of 29249 endpoints miss, by 0.7802 ns in all
+
+The constant and unread bits are those that the interface defines as zero,
+reserved or unused, and the configuration now lists them with their reasons. The
+electrical check failed slew on 2,022 pins at SS, worst on the ``SE`` pins of the
+clock gate clones (192 pins on one scan enable net, 2.18 ns), which the tree stage
+leaves unbuffered because the constraints hold ``scan_en`` at 0. The ECO now repairs
+those nets. Setup passed at every corner. LVS found only the 282 shorts of the
+unfinished routing, and DRC had finished 64 of its 89 windows after 50 minutes
+at two cores.

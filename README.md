@@ -19,20 +19,24 @@ banks.
 ## Status
 
 The design is **not signed off**. Run R05 (the flow of commit `bceaa0c`) took it through
-placement, the clock trees and global routing. Detailed routing did not converge
-and was stopped, so there is no GDS, no extraction and no sign-off run yet. Run R06
-(the flow of commit `a6a589a`) then moved the unit clock gates to the branch points of the tree, which passes the
-load power ratios, and the flow now builds that tree. Its figures are from the
-tree and global routing.
+placement, the clock trees and global routing, and its detailed routing stalled at
+about 41,000 violations. Run R06 (the flow of commit `a6a589a`) moved the unit clock
+gates to the branch points of the tree, which passes the load power ratios. Run R07
+(the flow of commit `0f939c2`) found the cause of the stalled routing, the pins of
+the slot fan-out in return matching, and spreads them by padding every cell during
+global placement. Its detailed routing went from 47,506 violations after the first
+iteration to 15,292 after the second and 13,903 after the third, against 69,441 and
+41,120 in R06, and was still running when these figures were taken. There is no
+routed database, GDS, extraction or sign-off run of R07 yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps and +8.3 ps | R05, R06 |
-| hold at FF, `func`, after the tree | no negative slack | R05: +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route; R06: +5.4 ps and -69.3 ps (TNS -4,668 ps), left to the ECO stage | R05, R06, open |
-| global routing overflow | none | 0 (R05 29.5%, R06 29.7% of the derated tracks used) | R05, R06 |
+| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps and +8.3 ps; R07: -8.8 ps and +6.7 ps | R05, R06, R07 |
+| hold at FF, `func`, after the tree | no negative slack | R05: +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route; R06: +5.4 ps and -69.3 ps (TNS -4,668 ps); R07: +1.3 ps and -88.6 ps (TNS -8,756 ps), left to the ECO stage | R05, R06, R07, open |
+| global routing overflow | none | 0 (R05 29.5%, R06 29.7% of the derated tracks used; R07 33.4%) | R05, R06, R07 |
 | utilization | 52% | 52.0% at global route (die 207.36 um square) | R05 `make targets` |
 | clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R05 `make targets` |
 | SLVT share | at most 25% of cells | 9.9% | R05 `make targets` |
@@ -107,17 +111,15 @@ The project's own misses stand in `signoff/pending`, one row each with its figur
 The whole sign-off run has not been made, because detailed routing did not finish,
 so sign-off's own misses are not listed yet.
 
-- **Detailed routing.** In R05 the router left 69,441 violations after its first
-  iteration, 41,120 after the second and about 41,500 during the third, and the run
-  was stopped. Global routing had no overflow at 29.5% use. There is no routed
-  database, GDS, extraction, view or sign-off figure yet, and the hold ECO stage
-  (`flow/eco.tcl`) has run only as a dry run on the global-route database.
-  About 27,000 of its 30,000 markers lie in one 80 by 60 um area east of the lane
-  map, where 14,000 small cells, most of them next to the return unit's
-  registers, stand at 3.2 cells per um2. A third of them are `AO32x1`, and
-  `OR4x1` and `AO221x1` are far more common there than elsewhere. Padding every
-  cell by one site changed nothing, so the next run keeps synthesis off those
-  five- and six-pin cells or pads them alone (run R05).
+- **Detailed routing.** The slot fan-out of return matching packed about 20 pins
+  per um2 east of the lane map, which global routing does not see, and routing of
+  R05 and R06 stalled at about 41,000 violations there. Global placement now pads
+  every cell by two sites a side, which brings that area to about 14 pins per um2.
+  In R07 the router left 47,506 violations after its first iteration, 15,292 after
+  the second and 13,903 after the third, and the run was still going. Whether it
+  converges, and the ECO, finishing, GDS, views and sign-off stages on a clean
+  routed database, are still open. Those later stages have run once on the dirty
+  database of R05, which found and fixed their faults (run R07).
 - **Clock tree depth.** With the unit gates at the branch points (R06) the load
   power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
   after the tree is down to +5.5 ps. The quarter ratio has under one point of
@@ -142,14 +144,20 @@ so sign-off's own misses are not listed yet.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
   from synthesis. Their slew, capacitance and routability have not been judged by
   sign-off yet.
-- **Scan-shift check.** Each chain is now traced in the netlist and held to its own
-  simulated length, and scan inputs swapped between two chains fail both chains
-  (`make scan-shift-fault`). The earlier testbench fed every chain the patterns of
-  chain 0, because Verilator 5.046 copies each queue of an array of queues into the
-  next, so two swapped chains looked the same. The simulated and traced lengths
-  come from the same netlist, so no fault target shows them disagreeing.
 - **CI time.** A clean-clone run of `.ci/run` on commit `a6a589a` took 23 minutes
-  (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them.
+  (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them. A
+  clean-clone run on commit `0f939c2` passed as well (6 passed, 0 failed) in 35
+  minutes, while two routing runs shared the machine.
+- **Scan-shift check.** Each chain is traced in the netlist and held to its own
+  simulated length, and two chains with swapped scan inputs fail
+  (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
+  of chain 0, because Verilator 5.046 copies each queue of an array of queues into
+  the next. The traced and simulated lengths come from the same netlist, so no
+  fault target shows them disagreeing.
+- **Scan enable under the gate clones.** The tree stage hangs the `SE` pins of its
+  clock gate clones on the scan enable nets without buffers (up to 192 pins, 2.18 ns
+  of slew at SS on the dirty R05 database). The hold ECO now repairs these nets, but
+  the tree stage should buffer them itself.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
   The configuration adds a `func` budget of half the core period for `scan_in` and
   `scan_out` on chains 0 to 15, because the timer checks the stitched scan inputs in
