@@ -77,6 +77,6 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0
      - -88.6 (TNS -8,756)
      - 0
-     - 47,506 router markers after iteration 0 (69,441 in R06)
+     - 1 router marker (47,506 after iteration 0, 69,441 in R06)
      - 3,402 hold buffers
      - :doc:`r07_routing_hotspot`

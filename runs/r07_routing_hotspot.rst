@@ -100,8 +100,60 @@ now pads every cell by two sites during global placement only.
    Short                0   4363    206   1377     39    650     28    141     13    114      0      5
    eolKeepOut           0  18924      0   2593      0   1779      0    144      0      9      0      0
 
-Global routing of the padded placement had no overflow. Hold at FF was -88.6 ps
-(TNS -8,756 ps) at global route, left to the hold ECO as before.
+Global routing of the padded placement had no overflow (33.4% of the derated
+tracks used). Hold at FF was -88.6 ps (TNS -8,756 ps) at global route, left to the
+hold ECO as before.
+
+Detailed routing
+----------------
+
+``make route`` then ran to its end. The third iteration, the first with higher
+marker costs, cleared nearly everything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8 to 63
+   * - violations
+     - 47,506
+     - 15,292
+     - 13,903
+     - 706
+     - 69
+     - 11
+     - 1
+   * - minutes
+     - 33
+     - 37
+     - 24
+     - 10
+     - 2
+     - under 1
+     - under 1 each
+
+The stage took 7,660 s with one or two other routing runs on the machine. The wires
+are 1,055 mm long with 1.20 million vias, and no net breaks an antenna rule. One
+marker is left, at a pin of candidate bank 0, which the 56 last iterations did not
+move:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:cand_rdata\[64\] inst:u_state_store.u_cand_bank0.u_macro
+       bbox = (18.8560, 44.1600) - (18.8800, 44.2080) on Layer M4
+
+The database of this run was taken into the flow's build folder and the later
+stages continue from it. R06's routing had been stopped in its third iteration,
+one short of the iteration that cleared R07's markers, so it is not known whether
+R06 would have converged as well. The padding stays, because it cut the markers of
+every iteration that both runs reached by a third or more.
 
 Stages after routing on a dirty database
 ----------------------------------------

@@ -24,10 +24,11 @@ about 41,000 violations. Run R06 (the flow of commit `a6a589a`) moved the unit c
 gates to the branch points of the tree, which passes the load power ratios. Run R07
 (the flow of commit `0f939c2`) found the cause of the stalled routing, the pins of
 the slot fan-out in return matching, and spreads them by padding every cell during
-global placement. Its detailed routing went from 47,506 violations after the first
-iteration to 15,292 after the second and 13,903 after the third, against 69,441 and
-41,120 in R06, and was still running when these figures were taken. There is no
-routed database, GDS, extraction or sign-off run of R07 yet.
+global placement. Its detailed routing converged: 47,506 violations after the first
+iteration, 15,292 and 13,903 after the next two, 706 after the fourth and 1 from the
+ninth on, against 69,441 and 41,120 after the first two in R06. The one marker left
+is an M4 spacing at a pin of candidate bank 0. The hold ECO, GDS and sign-off run on
+this database were still to come when these figures were taken.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -114,12 +115,11 @@ so sign-off's own misses are not listed yet.
 - **Detailed routing.** The slot fan-out of return matching packed about 20 pins
   per um2 east of the lane map, which global routing does not see, and routing of
   R05 and R06 stalled at about 41,000 violations there. Global placement now pads
-  every cell by two sites a side, which brings that area to about 14 pins per um2.
-  In R07 the router left 47,506 violations after its first iteration, 15,292 after
-  the second and 13,903 after the third, and the run was still going. Whether it
-  converges, and the ECO, finishing, GDS, views and sign-off stages on a clean
-  routed database, are still open. Those later stages have run once on the dirty
-  database of R05, which found and fixed their faults (run R07).
+  every cell by two sites a side, which brings that area to about 14 pins per um2,
+  and R07's routing converged to one marker, an M4 spacing at a pin of candidate
+  bank 0 that 56 further iterations did not move. The ECO, finishing, GDS, views and
+  sign-off stages have run only on the dirty database of R05, which found and fixed
+  their faults (run R07).
 - **Clock tree depth.** With the unit gates at the branch points (R06) the load
   power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
   after the tree is down to +5.5 ps. The quarter ratio has under one point of
