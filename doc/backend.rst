@@ -96,9 +96,17 @@ antenna rules, so ``check_antennas`` finds nothing to repair.
 Hold ECO
 --------
 
-``flow/eco.tcl`` extracts the routed wires, repairs hold at SS and FF, and places
-the new buffers with every routed cell locked. Only the nets of new buffers lose
-their wires, and incremental global and detailed routing route them again.
+``flow/eco.tcl`` extracts the routed wires, repairs slew, capacitance and fanout
+(with the scan enable nets freed from their case analysis), repairs hold at SS and
+FF, and places the new and resized cells with every other routed cell locked. Only
+the nets of those cells lose their wires, and incremental global and detailed
+routing route them again.
+
+The detailed router does not yet treat this as an increment. On R07 it read all
+1.05 million guides, assigned the tracks of every net again and counted 2,028,143
+violations at 30% of its first iteration, so the run was stopped. Until that is
+solved, ``make HOLD_ECO=none`` passes the routed database on unchanged, and sign-off
+then shows the hold and slew misses that the ECO would repair.
 
 The clock tree stage names each clock net after its driver, and a SPEF node of
 such a net reads as a pin of that instance, so the timer would drop the net's

@@ -40,6 +40,13 @@ export CTS_EARLY_PS ?= 70
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
+# Hold ECO
+# HOLD_ECO=none passes the routed database on unchanged, for a pass whose hold and
+# slew misses are to be seen rather than repaired. The ECO's detailed route
+# re-assigns every net's tracks over the routed wires (over two million markers
+# in its first iteration on R07), so it has not yet given a routed database.
+HOLD_ECO ?= repair
+
 # Limits of the clock report
 CLOCK_SKEW_PS ?= 40
 CLOCK_INSERTION_PS ?= 350
@@ -100,7 +107,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
@@ -120,7 +127,12 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
 
 $(BACKEND_DIR)/eco.odb: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+ifeq ($(HOLD_ECO),none)
+	cp $(BACKEND_DIR)/route.odb $@
+	@echo "backend: eco skipped (HOLD_ECO=none), eco.odb is the routed database"
+else
 	$(call backend_stage,eco,$(OPENROAD_ROUTE) flow/eco.tcl,$@)
+endif
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: $(BACKEND_DIR)/finish.inputs
