@@ -80,3 +80,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 1 router marker (47,506 after iteration 0, 69,441 in R06)
      - 3,402 hold buffers
      - :doc:`r07_routing_hotspot`
+   * - R08
+     - finishing, GDS, views and the first whole sign-off run, without the hold ECO
+     - +13.7 (extracted, sign-off)
+     - 0
+     - -97.1 (524 endpoints)
+     - 0
+     - 1 router marker
+     - 21,771 (52.8%)
+     - :doc:`r08_first_signoff_pass`

@@ -8,50 +8,62 @@ out-of-order verdict to its suspended rays, and resumes every ray towards traver
 with its state restored. It sustains one ray in and one ray out every two cycles at
 800 MHz. The block is one flat level, `sutlej_hbu`, in ASAP7 with nine SRAM macros.
 
-<img src="doc/images/placed.png" alt="Placed layout" width="420">
+<img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the placed design: the four state banks in the north row as two
-mirrored pairs around their logic channels, the candidate banks in the south-west,
-the commit bank and link RAM in the centre and the lane map on the south edge. The
-pass-through bus pins are on the west and east edges at the height of the state
-banks.
+The picture shows the routed design of run R07: the four state banks in the north
+row as two mirrored pairs around their logic channels, the candidate banks in the
+south-west, the commit bank and link RAM in the centre and the lane map on the south
+edge. The pass-through bus pins are on the west and east edges at the height of the
+state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. Run R05 (the flow of commit `bceaa0c`) took it through
-placement, the clock trees and global routing, and its detailed routing stalled at
-about 41,000 violations. Run R06 (the flow of commit `a6a589a`) moved the unit clock
-gates to the branch points of the tree, which passes the load power ratios. Run R07
-(the flow of commit `0f939c2`) found the cause of the stalled routing, the pins of
-the slot fan-out in return matching, and spreads them by padding every cell during
-global placement. Its detailed routing converged: 47,506 violations after the first
-iteration, 15,292 and 13,903 after the next two, 706 after the fourth and 1 from the
-ninth on, against 69,441 and 41,120 after the first two in R06. The one marker left
-is an M4 spacing at a pin of candidate bank 0. The hold ECO, GDS and sign-off run on
-this database were still to come when these figures were taken.
+The design is **not signed off**. Run R07 (the flow of commit `0f939c2`) found why
+detailed routing of R05 and R06 stalled at about 41,000 violations, the pins of the
+slot fan-out in return matching, and spreads them by padding every cell during
+global placement. Its routing converged to one marker, an M4 spacing at a pin of
+candidate bank 0. Run R08 (the flow of commit `1280eba`, with `HOLD_ECO=none`) then
+took that database through finishing, GDS and the views to the first whole
+sign-off run and the project's checks. Setup is met at every corner in both modes,
+and the bench, coverage, mutants, equivalence, crossings, LVS and the power grid
+pass. Hold misses by up to 97.1 ps at the intake ports and the scan enable nets
+under the tree's gate clones break the slew limit, because the hold ECO, which
+repairs both, could not route its changes yet. The clock tree misses its skew and
+insertion targets.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup at SS, `func`, after the tree | no negative slack | R05: +53.7 ps after the tree, +40.3 ps at global route; R06: +5.5 ps and +8.3 ps; R07: -8.8 ps and +6.7 ps | R05, R06, R07 |
-| hold at FF, `func`, after the tree | no negative slack | R05: +9.0 ps after the tree, -10.2 ps (TNS -299 ps) at global route; R06: +5.4 ps and -69.3 ps (TNS -4,668 ps); R07: +1.3 ps and -88.6 ps (TNS -8,756 ps), left to the ECO stage | R05, R06, R07, open |
+| setup, every mode and corner | no negative slack | +13.7 ps at SS in `func` (sign-off, extracted wires); R07: -8.8 ps after the tree and +6.7 ps at global route | R08 `signoff`, R07 |
+| hold, every mode and corner | no negative slack | -51.8 ps at SS, -68.8 at TT, -97.1 at FF (524 endpoints), `intake_data` into the intake entry registers, without the hold ECO | R08 `signoff`, open |
 | global routing overflow | none | 0 (R05 29.5%, R06 29.7% of the derated tracks used; R07 33.4%) | R05, R06, R07 |
-| utilization | 52% | 52.0% at global route (die 207.36 um square) | R05 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R05 `make targets` |
-| SLVT share | at most 25% of cells | 9.9% | R05 `make targets` |
-| clock skew at the flops | 40 ps | R05: 83.6 ps SS, 62.4 TT, 54.1 FF; R06: 93.1, 72.4, 63.4 (placement estimates) | `checks/clock_report.py`, open |
-| clock insertion | 350 ps | R05: 345.3 ps SS; R06: 439.9 ps SS | `checks/clock_report.py`, open |
-| placed cells | about 50,000 | 79,634 standard cells without taps, tree and hold buffers included | R05, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; flushed by `make scan-shift` | R05 |
+| utilization | 52% | 52.8% routed (die 207.36 um square) | R08 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R08 `make targets` |
+| SLVT share | at most 25% of cells | 11.8% | R08 `make targets` |
+| clock skew at the flops | 40 ps | 148.2 ps SS, 146.7 TT, 146.9 FF (extracted wires) | R08 `make clock-report`, open |
+| clock insertion | 350 ps | 475.5 ps SS, 405.9 TT, 372.6 FF (extracted wires) | R08 `make clock-report`, open |
+| placed cells | about 50,000 | 83,367 standard cells without taps or fillers, tree and hold buffers included | R08, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R08 `make scan-shift` |
 | idle and quarter-load power | 15% and 40% of full load | R05 tree: 23.2% and 47.4%; R06 tree: 8.5% and 39.1% (placement estimates, TT) | R05, R06 `make power-ratios` |
 | static IR drop | at most 2.4% at full load | not run | open |
-| DRC, LVS, antennas, routing | clean | not run | open |
+| DRC, LVS, antennas, routing | clean | LVS passes; the kit has no antenna rules; the router left one marker; DRC and the routing check see below | R08 |
 
-The bench passes all eleven runs on the RTL, coverage is 100% of lines and branches,
-and mutants pass (`signoff run signoff/sutlej_hbu.toml --only
-lock,design,bench,coverage,mutants`). Both protocol models pass (`make model`).
+The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
+of lines and branches, and mutants pass (R08). Both protocol models pass
+(`make model`).
+
+The worst path of each mode and corner in sign-off (R08):
+
+| mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
+|---|---|---|---|---|---|
+| `func` | SS | +13.7 | `u_return.r3_valid_reg` to `u_return.slot_verdict[250]_reg` | -51.8 | `intake_data[595]` to `u_intake.entry1[595]_reg` |
+| `func` | TT | +174.7 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -68.8 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
+| `func` | FF | +246.5 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -97.1 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
+| `shift` | SS | +1,008.7 | `u_regs.ack_level_reg` to `u_regs.u_ack_sync.meta_reg` (maximum delay) | -51.8 | `intake_data[595]` to `u_intake.entry1[595]_reg` |
+| `shift` | TT | +1,093.0 | the same | -68.8 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
+| `shift` | FF | +1,141.4 | the same | -97.1 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
 
 ### RTL freeze
 
@@ -108,10 +120,15 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
 ## Open items
 
-The project's own misses stand in `signoff/pending`, one row each with its figure.
-The whole sign-off run has not been made, because detailed routing did not finish,
-so sign-off's own misses are not listed yet.
+Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
+under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
+- **Hold ECO routing.** The ECO repairs slew and hold on the extracted wires (86
+  buffers for 73 slew misses and 1,138 hold buffers on R07's database), but its
+  detailed route then assigns every net's tracks again and counted 2,028,143
+  violations at 30% of its first iteration, so it was stopped. Until the ECO routes
+  only its changes, `HOLD_ECO=none` passes the routed database on, and sign-off
+  shows the hold and slew misses (run R08).
 - **Detailed routing.** The slot fan-out of return matching packed about 20 pins
   per um2 east of the lane map, which global routing does not see, and routing of
   R05 and R06 stalled at about 41,000 violations there. Global placement now pads
@@ -133,9 +150,10 @@ so sign-off's own misses are not listed yet.
   range. The return unit alone synthesizes to about 38,000 cells. Run R01 has the
   cause and a proposal (retired lanes fanned out one a cycle) that needs its own
   review before it is built. The RTL is frozen as it is.
-- **`make signoff` from a clean checkout** has not been run. The stages after
-  placement ran one by one in R05, the routing stage failed once on a deprecated
-  flag, and its global part was reused after the stage was split.
+- **`make signoff` from a clean checkout** has not been run. R08 ran every stage
+  and check through make, but on a database that R07's run of the same flow had
+  routed, and the sign-off command by hand with `-j 10 --record`. A whole rebuild
+  takes about five hours on this machine, two of them in detailed routing.
 - **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
   in control logic (bar 14). Three survivors change only orders that the
   specification leaves free. The fourth (a BIST start held at 1 inside the hold
