@@ -132,6 +132,27 @@ The four-state check passed. On extracted wires the tree's insertion at SS runs 
 327.3 to 475.5 ps, and the latest flops are the intake entry registers that the tree
 meant to clock early. The skew (148.2 ps) and insertion (475.5 ps) are worse than
 R06's placement estimates (93.1 and 439.9 ps).
+   PASS  drc          3 of 3 items passed, 1798 s
+           note: the deck ran on 89 of the die's 441 windows; --seed draws others
+           note: 55803 markers lie in 17 rules that stock blocks break too, and are not judged
+   FAIL  ir           1 of 2 items passed, 1852 s
+           fail drop/VSS: 2.8181 % (at most 2.4), 19.7 mV at u_state_store.u_cand_bank0.u_macro (10.52, 22.944)
+   PASS  rtl          6 of 6 items passed, 1917 s
 
-The layout checks (DRC, routing, IR drop), the port checks and the timing audit
-were still running when this record was first written.
+The deck found nothing beyond the rules that stock blocks break, in the 89 windows
+that it drew. The static drop on VDD is within 2.4%, but on VSS it reaches 2.82% at
+candidate bank 0 in the south-west corner, the point of the core furthest from the
+bump feeds on that side.
+
+``make power-ratios`` on the final netlist with the extracted wires, at TT:
+
+.. code-block:: text
+
+   power_ratios: run              window ns   cells mW  macros mW  annotated
+   power_ratios: workload         2013-7013     20.873     18.429     100.0%
+   power_ratios: quarter           560-5560      8.370      5.562     100.0%
+   power_ratios: idle              310-4060      1.942      1.243     100.0%
+   power_ratios: PASS idle to full load, standard cells: 9.3% (max 15%)
+   power_ratios: FAIL quarter to full load, standard cells: 40.1% (max 40%)
+
+The quarter ratio misses by 0.1 point. With the macros it is 35.4%.

@@ -25,11 +25,12 @@ global placement. Its routing converged to one marker, an M4 spacing at a pin of
 candidate bank 0. Run R08 (the flow of commit `1280eba`, with `HOLD_ECO=none`) then
 took that database through finishing, GDS and the views to the first whole
 sign-off run and the project's checks. Setup is met at every corner in both modes,
-and the bench, coverage, mutants, equivalence, crossings, LVS and the power grid
-pass. Hold misses by up to 97.1 ps at the intake ports and the scan enable nets
+and the bench, coverage, mutants, equivalence, crossings, DRC, LVS and the power
+grid pass. Hold misses by up to 97.1 ps at the intake ports and the scan enable nets
 under the tree's gate clones break the slew limit, because the hold ECO, which
 repairs both, could not route its changes yet. The clock tree misses its skew and
-insertion targets.
+insertion targets, VSS drops 2.82% against 2.4% at candidate bank 0, and the
+quarter-load power ratio misses by 0.1 point.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -46,9 +47,9 @@ insertion targets.
 | clock insertion | 350 ps | 475.5 ps SS, 405.9 TT, 372.6 FF (extracted wires) | R08 `make clock-report`, open |
 | placed cells | about 50,000 | 83,367 standard cells without taps or fillers, tree and hold buffers included | R08, open |
 | scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R08 `make scan-shift` |
-| idle and quarter-load power | 15% and 40% of full load | R05 tree: 23.2% and 47.4%; R06 tree: 8.5% and 39.1% (placement estimates, TT) | R05, R06 `make power-ratios` |
-| static IR drop | at most 2.4% at full load | not run | open |
-| DRC, LVS, antennas, routing | clean | LVS passes; the kit has no antenna rules; the router left one marker; DRC and the routing check see below | R08 |
+| idle and quarter-load power | 15% and 40% of full load | 9.3% and 40.1% of the standard cells' full-load power (extracted wires, TT); 35.4% for the quarter load with the macros | R08 `make power-ratios`, open |
+| static IR drop | at most 2.4% at full load | VDD within the limit; VSS 2.82% at candidate bank 0 | R08 `signoff`, open |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; the router left one marker | R08 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
 of lines and branches, and mutants pass (R08). Both protocol models pass
