@@ -144,6 +144,25 @@ that it drew. The static drop on VDD is within 2.4%, but on VSS it reaches 2.82%
 candidate bank 0 in the south-west corner, the point of the core furthest from the
 bump feeds on that side.
 
+The run ended after 4,281 s:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed, 3348 s
+           fail port_skew/func/SS/clk: 0.079749 ns (at most 0.0625), u_intake.entry1[249]_reg/CLK at 0.4755, mean 0.3957; 267 of 3359 port registers over
+           fail slew/func/TT: 60.092 ps (at most 60), u_resume.resume_data[557]_reg/CLK; 2 of 13433 pins over
+   PASS  constrained  19 of 19 items passed, 3348 s
+   PASS  sdc          23 of 23 items passed, 3353 s
+   FAIL  routing      5 of 6 items passed, 4281 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: cand_rdata[64] and inst:u_state_store.u_cand_bank0.u_macro at 18.868 44.184 um
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL sutlej_hbu (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing miss is the router's one marker. The port skew miss is the intake entry
+1 registers again, 80 ps after the mean arrival of the port registers at SS, and two
+resume registers see 60.09 ps of clock slew at TT against 60 ps. ``--record`` wrote
+the run's main figures to ``runs/signoff.csv``.
+
 ``make power-ratios`` on the final netlist with the extracted wires, at TT:
 
 .. code-block:: text

@@ -29,8 +29,13 @@ and the bench, coverage, mutants, equivalence, crossings, DRC, LVS and the power
 grid pass. Hold misses by up to 97.1 ps at the intake ports and the scan enable nets
 under the tree's gate clones break the slew limit, because the hold ECO, which
 repairs both, could not route its changes yet. The clock tree misses its skew and
-insertion targets, VSS drops 2.82% against 2.4% at candidate bank 0, and the
-quarter-load power ratio misses by 0.1 point.
+insertion targets and sign-off's port skew, VSS drops 2.82% against 2.4% at
+candidate bank 0, the router's one marker fails the routing check, and the
+quarter-load power ratio misses by 0.1 point. Sign-off's verdict:
+
+```
+SIGNOFF FAIL sutlej_hbu (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
