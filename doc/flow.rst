@@ -123,8 +123,14 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid below. M5 straps at 2.16 um pitch also run over
 each macro and pick up its M4 supply pins. The M8 and M9 straps come in VDD and VSS
-pairs centred on the bump rows and columns, 50 um apart from 25 um, so every bump of
-the checkerboard lands on a strap of its own net under its 20 um pad.
+pairs every 25 um from 25 um: one pair centred on each bump row and column, so every
+bump of the checkerboard lands on a strap of its own net under its 20 um pad, and one
+pair midway between. Sign-off counts M8 and M9 at 0.4 ohm a square, so a corner whose
+nearest bump belongs to the other net draws its current over M7 to M9 from bumps 50 um
+away. With one pair a bump pitch, 1.6 um straps and M7 every 10.8 um, VSS dropped 2.82%
+at the south-west macro in R08, against the 2.4% limit. The grid below drops 1.96% on
+VSS and 1.67% on VDD for the same database and power (each net analysed alone with the
+sign-off resistances, the grid rebuilt on R08's final database).
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +153,12 @@ the checkerboard lands on a strap of its own net under its 20 um pad.
      - straps
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - straps
    * - M8, M9
-     - 1.6
-     - 50
-     - VDD and VSS pairs 3.6 um apart under the bumps
+     - 2.0
+     - 25
+     - VDD and VSS pairs 4.0 um apart, under the bumps and midway between
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, which
 keep the arrays at the spacing that the rule deck wants. M8 and M9 get the resistance

@@ -19,22 +19,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 1.0
 
 # Match M8 and M9 to the bumps
 # Bumps sit on a 50 um grid from (25, 25) um with VDD and VSS in a
 # checkerboard, so each bump row and column gets a VDD and a VSS strap side by
 # side, both under the 20 um pad, and every bump lands on a strap of its net.
+# A second pair runs midway between bump rows and columns. Sign-off counts M8
+# and M9 at 0.4 ohm a square, so the current of a corner whose nearest bump is
+# of the other net spreads over M7 to M9 from bumps 50 um away: at one pair a
+# bump pitch, 1.6 um straps and M7 at 10.8 um, VSS dropped 2.82% at the
+# south-west macro (R08); with this grid the same database drops 1.96%,
+# and VDD 1.67%.
 set bump_pitch 50.0
 set bump_first 25.0
-set mesh_width 1.6
+set mesh_pitch [expr {$bump_pitch / 2}]
+set mesh_width 2.0
 set mesh_spacing 2.0
 set core_box [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set mesh_x [expr {$bump_first - [$core_box xMin] / double($dbu) - $mesh_spacing / 2 - $mesh_width / 2}]
 set mesh_y [expr {$bump_first - [$core_box yMin] / double($dbu) - $mesh_spacing / 2 - $mesh_width / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_y
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_x
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x
 
 # Connect the layers
 # The cut pitches keep V6 and V8 arrays at the spacing that the rule deck wants.

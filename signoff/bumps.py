@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--bump-pitch", type=float, default=50.0, help="bump grid pitch in um")
     parser.add_argument("--bump-start", type=float, default=25.0, help="centre of the first bump in x and y, in um")
     parser.add_argument("--pad", type=float, default=20.0, help="side of the square pad under each bump, in um")
-    parser.add_argument("--strap-width", type=float, default=1.6, help="M9 strap width, in um")
+    parser.add_argument("--strap-width", type=float, default=2.0, help="M9 strap width, in um")
     parser.add_argument("--strap-spacing", type=float, default=2.0, help="gap between the VDD and VSS straps of one bump column, in um")
     parser.add_argument("--step", type=float, default=5.0, help="distance between feed points along a strap, in um")
     arguments = parser.parse_args()
