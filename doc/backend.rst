@@ -56,10 +56,15 @@ stands at the east ``clk`` pin and drives a trunk of ``BUFx16f`` buffers every
 a tree of its own.
 
 The 43 gates on the root nets (the unit, table, port and macro gates of the RTL)
-stay whole. Each stands in the middle of its loads and drives a tree of its own, so
-a unit whose gate is off stops its whole branch. The gates that synthesis inferred
-for single registers are split into clones. Each clone drives at most 24 flops or
-8 gates within 20 um and stands in the middle of them. The gates that drive SRAM
+each get a tree of their own below them, so a unit whose gate is off stops its
+whole branch. A unit's branches can span most of the die: the intake entry
+registers follow the ``intake_data`` pins over 180 by 140 um, and one gate in their
+middle drove over 92 fF of wire in R08, slowly and late. Once its tree is built,
+each root gate is therefore cloned at the branch points, one clone for at most 4
+branches within 50 um (``CTS_ROOT_GATE_FANOUT``, ``CTS_ROOT_GATE_DIAMETER_UM``). The
+gates that synthesis inferred for single registers are split into clones as well.
+Each such clone drives at most 20 flops or 8 gates within 20 um and stands in the
+middle of them. The gates that drive SRAM
 clock pins stay beside their macros and hang on the register tree like any other
 gate. Gates are sized by load and moved to SLVT. Leaf buffers (``BUFx12f``) drive
 clusters of clones and flops, and branch buffers (``BUFx16f``) drive clusters of
@@ -70,9 +75,12 @@ a tree buffer drives directly, never in front of a tree buffer, whose edge they
 would slow. Each round measures the delay of one such buffer and keeps the target
 of the first round, so the insertion does not creep. The gates of the macros and
 of the registers that take the ``tex_in``, ``intake`` and entry inputs are balanced
-70 ps early (``CTS_EARLY_GATES``, ``CTS_EARLY_PS``). Those inputs have a minimum
-input delay of zero, so an early capture clock saves hold buffers behind the ports,
-and the setup slack into these registers is over 300 ps.
+early. Those inputs have a minimum input delay of zero, so an early capture clock
+saves hold buffers behind the ports, and the setup slack into these registers is
+over 300 ps. Macro gates are balanced 70 ps early (``CTS_EARLY_PS``). Sign-off holds
+registers on port paths within 62.5 ps (5% of the period) of the mean clock
+arrival, so the port gates (``CTS_EARLY_GATES``) are balanced only 30 ps early
+(``CTS_PORT_EARLY_PS``).
 
 After balancing, each scan chain is reordered so that neighbouring flops share a
 leaf clock net. A chain keeps its flops, its clock and its first and last flop, so
@@ -80,6 +88,9 @@ no chain ends on a synchronizer's first stage. The stage then reads the
 constraints again with ``clock_tree_built`` set, so that port delays follow the mean
 clock arrival, and repairs design rules, setup at SS and hold at SS and FF with a
 margin of 10 ps. Hold repair may use the ``HB`` delay cells, which synthesis may not.
+The constraints hold ``scan_en`` and ``test_mode`` at 0, which keeps design-rule
+repair off their nets, while the gate clones hang their ``SE`` pins there; the
+stage lifts that case analysis while it repairs slew and capacitance.
 
 Routing
 -------
@@ -96,24 +107,27 @@ antenna rules, so ``check_antennas`` finds nothing to repair.
 Hold ECO
 --------
 
-``flow/eco.tcl`` extracts the routed wires, repairs slew, capacitance and fanout
-(with the scan enable nets freed from their case analysis), repairs hold at SS and
-FF, and places the new and resized cells with every other routed cell locked. Only
-the nets of those cells lose their wires, and incremental global and detailed
-routing route them again.
+The ECO runs in two sessions. ``flow/eco_extract.tcl`` gives the clock nets that
+share their driver's name names of their own (``NAME_net``), since a SPEF node of
+such a net reads as a pin of that instance and the timer would drop the net's
+parasitics. It saves that database and only then extracts the wires, because the
+extractor rewrites the router's patches in the wires that it reads: a detailed route
+that started from an extracted database on R07 counted over 5 million markers in its
+first iteration and found hundreds of nets whose pins no longer met.
 
-The detailed router does not yet treat this as an increment. On R07 it read all
-1.05 million guides, assigned the tracks of every net again and counted 2,028,143
-violations at 30% of its first iteration, so the run was stopped. Until that is
-solved, ``make HOLD_ECO=none`` passes the routed database on unchanged, and sign-off
-then shows the hold and slew misses that the ECO would repair.
+``flow/eco.tcl`` reads the saved database and the parasitics, repairs slew,
+capacitance and fanout (with the scan enable nets freed from their case analysis),
+repairs hold at SS and FF, and places the new and resized cells with every other
+routed cell locked. The nets of those cells, and the nets that the detailed router
+left markers on, lose their wires, and incremental global routing gives them new
+guides. Every other net keeps its wires and loses its guides, so that track
+assignment and the router's first passes, which leave routed nets alone, see only
+the nets to be routed. If the detailed router stops on a pin without access point
+(DRT-1231) of a net that the ECO did not touch, that net's wires are removed as well
+and the router runs again.
 
-The clock tree stage names each clock net after its driver, and a SPEF node of
-such a net reads as a pin of that instance, so the timer would drop the net's
-parasitics. The stage therefore renames these nets (``NAME_net``) before it
-extracts. If the detailed router stops on a pin without access point
-(DRT-1231) of a net that the ECO did not touch, that net's wires are removed as
-well, its guides are kept, and the router runs again.
+``make HOLD_ECO=none`` passes the routed database on unchanged, for a pass whose
+hold and slew misses are to be seen rather than repaired.
 
 Finishing and GDS
 -----------------

@@ -214,7 +214,7 @@ proc build_tree {net level} {
 # gate stays beside the macro's clock pin, on the register tree. Loads that are gates and loads that are flops are
 # clustered apart, so that balancing can delay the flops that have one gate
 # fewer above them.
-proc split_gate {gate} {
+proc split_gate {gate {size {}} {diameter_um {}}} {
   set block [ord::get_db_block]
   set gclk [[$gate findITerm GCLK] getNet]
   if {$gclk eq "NULL"} {
@@ -230,11 +230,18 @@ proc split_gate {gate} {
       lappend others [list $iterm $x $y]
     }
   }
-  set diameter [expr {$::env(CTS_LEAF_DIAMETER_UM) * [$block getDbUnitsPerMicron]}]
+  if {$diameter_um eq {}} {
+    set diameter_um $::env(CTS_LEAF_DIAMETER_UM)
+  }
+  set diameter [expr {$diameter_um * [$block getDbUnitsPerMicron]}]
+  set sizes [list $::env(CTS_GATE_FANOUT) $::env(CTS_LEAF_FANOUT)]
+  if {$size ne {}} {
+    set sizes [list $size $size]
+  }
   set clusters {}
-  foreach group [list $gates $others] size [list $::env(CTS_GATE_FANOUT) $::env(CTS_LEAF_FANOUT)] {
+  foreach group [list $gates $others] group_size $sizes {
     if {[llength $group] > 0} {
-      set clusters [concat $clusters [cluster $group $size $diameter]]
+      set clusters [concat $clusters [cluster $group $group_size $diameter]]
     }
   }
   set clones 0
@@ -291,6 +298,17 @@ foreach inst $root_gates {
   incr total $buffers
 }
 puts "cts: $total buffers below the [llength $root_gates] root gates"
+
+# Clone each root gate at the branch points of its tree
+# A unit's branches can span most of the die (the intake entries follow the
+# intake_data pins along two edges), and one gate in their middle then drives
+# over 90 fF of wire, slowly and late. Each clone takes the branches within
+# CTS_ROOT_GATE_DIAMETER_UM, so gating still stops whole branches.
+set root_clones 0
+foreach inst $root_gates {
+  incr root_clones [split_gate $inst $::env(CTS_ROOT_GATE_FANOUT) $::env(CTS_ROOT_GATE_DIAMETER_UM)]
+}
+puts "cts: $root_clones root gate clones"
 
 # Build the trees above the gates
 foreach net [dict values $root_nets] {
@@ -408,21 +426,23 @@ proc delay_estimate {steps chained} {
   return [expr {$::delay_last + ($steps - 1) * $::delay_middle}]
 }
 
-# Find the gates that are clocked early
-# These are the gates of the macros and those that CTS_EARLY_GATES names, of
-# the registers that capture input ports. Their hold is set outside the tree,
-# by the macros' hold time and by the ports' zero minimum input delay, while
-# their setup slack is ample. The macros' long clock-to-output keeps hold on
-# their outputs.
-proc is_early_gate {inst} {
-  foreach pattern $::env(CTS_EARLY_GATES) {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
+# Find the gates that are clocked early, and by how much
+# These are the gates of the macros, CTS_EARLY_PS early, and those that
+# CTS_EARLY_GATES names, of the registers that capture input ports,
+# CTS_PORT_EARLY_PS early. Their hold is set outside the tree, by the macros'
+# hold time and by the ports' zero minimum input delay, while their setup
+# slack is ample. The macros' long clock-to-output keeps hold on their outputs.
+# Sign-off holds registers on port paths within 62.5 ps (5% of the period) of
+# the mean clock arrival, so the port registers move less than that.
+proc early_ps {inst} {
   foreach iterm [clock_loads [driven_net $inst]] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
+      return $::env(CTS_EARLY_PS)
+    }
+  }
+  foreach pattern $::env(CTS_EARLY_GATES) {
+    if {[string match $pattern [$inst getName]]} {
+      return $::env(CTS_PORT_EARLY_PS)
     }
   }
   return 0
@@ -466,8 +486,9 @@ proc balance {net target shift rounding} {
     set child_target $target
     set steps 0
     if {[string match ICG* $master]} {
-      if {[is_early_gate $inst]} {
-        set child_target [expr {min($target, $::clock_target - $::env(CTS_EARLY_PS))}]
+      set early_by [early_ps $inst]
+      if {$early_by > 0} {
+        set child_target [expr {min($target, $::clock_target - $early_by)}]
       }
       set steps [delay_steps [expr {$child_target - [latest $child] - $shift}] $chained $rounding]
     }
@@ -774,8 +795,13 @@ report_clock_skew -hold -digits 1
 
 # Repair setup, then hold at both corners
 # Hold is repaired to a margin, since the SRAM views are typical only and
-# sign-off extracts the wires afresh.
+# sign-off extracts the wires afresh. The constraints hold scan_en and
+# test_mode at 0, which keeps repair_design off their nets, while the gate
+# clones hang their SE pins there without buffers: their case analysis is
+# lifted while slew and capacitance are repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # Free the hold buffers for hold repair

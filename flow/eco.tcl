@@ -1,32 +1,15 @@
 # Hold ECO on the routed design
+# flow/eco_extract.tcl has named the nets and extracted the wires in a session
+# of its own, since the extractor changes the wires that it reads.
 set flow_dir $::env(FLOW_DIR)
-read_db $flow_dir/route.odb
+set eco_dir $flow_dir/eco
+read_db $eco_dir/named.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
-set eco_dir $flow_dir/eco
-file mkdir $eco_dir
-
-# Give clock nets names of their own
-# The tree stage names each clock net after its driver. A SPEF node of such a
-# net reads as a pin of the instance, so the timer would drop its parasitics,
-# and Verilator rejects an instance and a net of one name.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "eco: renamed $renamed nets that shared an instance's name"
 
 # Time with extracted wires
-# The platform's rules give one extraction, which stands in both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco_dir/route.spef
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/route.spef
 }
@@ -90,6 +73,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Route again the nets that the detailed router left markers on
+set marked 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set channel [open $report_dir/route_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] $net
+        incr marked
+      }
+    }
+  }
+  close $channel
+}
+puts "eco: $marked nets with markers from detailed routing are routed again"
 foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -105,6 +107,21 @@ global_connect
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing of the changed nets done"
+
+# Keep the router to the changed nets
+# Nets that keep their wires lose their guides, so that track assignment and
+# the router's first passes see only the nets that lost theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: $cleared routed nets keep their wires and lose their guides"
 
 # Route in detail
 # The router can stop on a pin without access point (DRT-1231) of a net that
@@ -160,6 +177,7 @@ write_db $flow_dir/eco.odb
 puts "eco: wrote $flow_dir/eco.odb"
 
 # Report timing on the new wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/eco.spef
 foreach corner $corners {

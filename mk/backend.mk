@@ -14,8 +14,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # clones that drive at most CTS_LEAF_FANOUT flops or CTS_GATE_FANOUT gates
 # within CTS_LEAF_DIAMETER_UM. Leaf buffers drive clusters of gates, branch
 # buffers clusters of leaf buffers, and early branches get delay buffers.
-# Macro gates and the CTS_EARLY_GATES, whose registers take port inputs, are
-# balanced CTS_EARLY_PS early to save hold buffers behind the ports. Scan
+# Each root gate is then cloned at the branch points of its tree, one clone
+# for at most CTS_ROOT_GATE_FANOUT branches within CTS_ROOT_GATE_DIAMETER_UM.
+# Macro gates are balanced CTS_EARLY_PS early to save hold buffers at the
+# macros' inputs, and the CTS_EARLY_GATES, whose registers take port inputs,
+# CTS_PORT_EARLY_PS early, inside sign-off's window of 62.5 ps around the mean
+# clock arrival. Scan
 # chains are then reordered by leaf clock net, and hold repair may use the
 # CTS_HOLD_BUFFERS delay cells, which synthesis may not.
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
@@ -23,7 +27,7 @@ export CTS_REGISTER_ROOT_BUFFER ?= BUFx8_ASAP7_75t_SL
 export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export CTS_TRUNK_STEP_UM ?= 100
 export CTS_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_SL
-export CTS_LEAF_FANOUT ?= 24
+export CTS_LEAF_FANOUT ?= 20
 export CTS_LEAF_DIAMETER_UM ?= 20
 export CTS_GATE_FANOUT ?= 8
 export CTS_BRANCH_BUFFER ?= BUFx16f_ASAP7_75t_SL
@@ -37,14 +41,15 @@ export CTS_BALANCE_ROUNDS ?= 3
 export CTS_SCAN_LATENCY_PENALTY_UM ?= 3
 export CTS_EARLY_GATES ?= u_tex_pipe.u_stage1.u_clock_gate.* u_intake.u_entry0_gate.* u_intake.u_entry1_gate.*
 export CTS_EARLY_PS ?= 70
+export CTS_PORT_EARLY_PS ?= 30
+export CTS_ROOT_GATE_FANOUT ?= 4
+export CTS_ROOT_GATE_DIAMETER_UM ?= 50
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
 # Hold ECO
 # HOLD_ECO=none passes the routed database on unchanged, for a pass whose hold and
-# slew misses are to be seen rather than repaired. The ECO's detailed route
-# re-assigns every net's tracks over the routed wires (over two million markers
-# in its first iteration on R07), so it has not yet given a routed database.
+# slew misses are to be seen rather than repaired.
 HOLD_ECO ?= repair
 
 # Limits of the clock report
@@ -99,7 +104,7 @@ endef
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
-ECO_INPUTS = flow/eco.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
 FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
@@ -131,7 +136,7 @@ ifeq ($(HOLD_ECO),none)
 	cp $(BACKEND_DIR)/route.odb $@
 	@echo "backend: eco skipped (HOLD_ECO=none), eco.odb is the routed database"
 else
-	$(call backend_stage,eco,$(OPENROAD_ROUTE) flow/eco.tcl,$@)
+	$(call backend_stage,eco,$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD_ROUTE) flow/eco.tcl,$@)
 endif
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
