@@ -126,6 +126,14 @@ the nets to be routed. If the detailed router stops on a pin without access poin
 (DRT-1231) of a net that the ECO did not touch, that net's wires are removed as well
 and the router runs again.
 
+In an ECO the router's first two passes still visit the whole die, about 13 minutes
+each, and its passes over stubborn tiles then take 7 to 9 minutes each wherever
+markers stay. On R07's database with 1,224 new cells the markers went 8,422, 669,
+411, 165 and then down to 20 by the twelfth pass, where they stayed for four more
+passes, about 8 minutes each, before that trial was stopped. The ECO therefore
+stops after ``ECO_ROUTE_ITERATIONS`` (20) passes and leaves what remains to
+sign-off's routing check.
+
 ``make HOLD_ECO=none`` passes the routed database on unchanged, for a pass whose
 hold and slew misses are to be seen rather than repaired.
 

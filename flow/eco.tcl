@@ -132,7 +132,7 @@ file delete -force $report_dir/eco_drc.rpt
 for {set start 1} {1} {incr start} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break

@@ -61,6 +61,10 @@ CLOCK_INSERTION_PS ?= 350
 # stops on the first gap that it cannot match (DPL-0050).
 export FILL_CELLS ?= $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export ROUTE_ITERATIONS ?= 64
+# The ECO's router passes over the whole die twice (about 13 minutes each), and
+# its stubborn-tile passes then take 7 to 9 minutes each where markers stay, so
+# it stops after ECO_ROUTE_ITERATIONS and leaves what remains to sign-off.
+export ECO_ROUTE_ITERATIONS ?= 20
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
@@ -112,7 +116,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
