@@ -129,8 +129,9 @@ pair midway between. Sign-off counts M8 and M9 at 0.4 ohm a square, so a corner 
 nearest bump belongs to the other net draws its current over M7 to M9 from bumps 50 um
 away. With one pair a bump pitch, 1.6 um straps and M7 every 10.8 um, VSS dropped 2.82%
 at the south-west macro in R08, against the 2.4% limit. The grid below drops 1.96% on
-VSS and 1.67% on VDD for the same database and power (each net analysed alone with the
-sign-off resistances, the grid rebuilt on R08's final database).
+VSS and 1.67% on VDD for the same database and power (OpenROAD's static analysis of
+each net alone on R08's final database with the grid rebuilt, the kit's layer
+resistances, R08's instance power and feed points on the bump straps; run R09).
 
 .. list-table::
    :header-rows: 1
