@@ -117,7 +117,8 @@ first iteration and found hundreds of nets whose pins no longer met.
 
 ``flow/eco.tcl`` reads the saved database and the parasitics, repairs slew,
 capacitance and fanout (with the scan enable nets freed from their case analysis),
-repairs hold at SS and FF, and places the new and resized cells with every other
+repairs setup, which extracted wires can read a few ps worse than global routing
+did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other
 routed cell locked. The nets of those cells, and the nets that the detailed router
 left markers on, lose their wires, and incremental global routing gives them new
 guides. Every other net keeps its wires and loses its guides, so that track

@@ -33,6 +33,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Repair setup on the routed wires
+# Extracted wires can read a few ps worse than the estimate at global routing,
+# and the hold buffers below add load, so setup is repaired first.
+repair_timing -setup -repair_tns 100
+
 # Repair hold on the routed wires
 unset_dont_use $::env(CTS_HOLD_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
