@@ -18,24 +18,35 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. Run R07 (the flow of commit `0f939c2`) found why
-detailed routing of R05 and R06 stalled at about 41,000 violations, the pins of the
-slot fan-out in return matching, and spreads them by padding every cell during
-global placement. Its routing converged to one marker, an M4 spacing at a pin of
-candidate bank 0. Run R08 (the flow of commit `1280eba`, with `HOLD_ECO=none`) then
-took that database through finishing, GDS and the views to the first whole
-sign-off run and the project's checks. Setup is met at every corner in both modes,
-and the bench, coverage, mutants, equivalence, crossings, DRC, LVS and the power
-grid pass. Hold misses by up to 97.1 ps at the intake ports and the scan enable nets
-under the tree's gate clones break the slew limit, because the hold ECO, which
-repairs both, could not route its changes yet. The clock tree misses its skew and
-insertion targets and sign-off's port skew, VSS drops 2.82% against 2.4% at
-candidate bank 0, the router's one marker fails the routing check, and the
-quarter-load power ratio misses by 0.1 point. Sign-off's verdict:
+The design is **not signed off**. The figures in the table below are those of run
+R08 (the flow of commit `1280eba` with `HOLD_ECO=none`, routed by R07), the first
+whole sign-off run, unless a row names R09. Sign-off's verdict on R08:
 
 ```
 SIGNOFF FAIL sutlej_hbu (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
+
+Run R09 (the flow of commit `df9db68`) addresses those failures and is in progress:
+
+- **Power grid.** M7 straps every 5.4 um and M8/M9 pairs of 2.0 um every 25 um.
+  On R08's final database OpenROAD's static analysis gives 1.96% on VSS (R08 2.82%,
+  limit 2.4%) and 1.67% on VDD.
+- **Clock tree.** Root gates are cloned at their branch points, port gates are
+  balanced 30 ps early instead of 70, leaf buffers drive at most 20 flops, and the
+  tree stage buffers the scan enable nets under the gate clones. After global
+  routing the intake entry registers sit within -30 to +31 ps of the mean clock
+  arrival at SS and -23 to +51 ps at FF (window 62.5 ps; R08 +80 and +102 ps at
+  sign-off).
+- **Hold ECO.** It now extracts in a session of its own, because the extractor
+  rewrites the router's patches and the router then counted millions of markers.
+  It routes only its changes, repairs setup before hold, and stops after 20 router
+  passes.
+- **Routing.** R09's detailed routing converged to one marker in 7,672 s, the same
+  M4 spacing as R07's: the pin `rd_out[0]` of candidate bank 1 lies 48 nm above the
+  bank's lower edge, and the floorplan stacks bank 1 directly on bank 0.
+- **Clean checkout.** `make signoff` in a fresh clone of commit `de487ef` rebuilt the
+  same global-route and routed databases byte for byte; it was stopped in the ECO
+  stage for time.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -129,20 +140,17 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Hold ECO routing.** The ECO repairs slew and hold on the extracted wires (86
-  buffers for 73 slew misses and 1,138 hold buffers on R07's database), but its
-  detailed route then assigns every net's tracks again and counted 2,028,143
-  violations at 30% of its first iteration, so it was stopped. Until the ECO routes
-  only its changes, `HOLD_ECO=none` passes the routed database on, and sign-off
-  shows the hold and slew misses (run R08).
-- **Detailed routing.** The slot fan-out of return matching packed about 20 pins
-  per um2 east of the lane map, which global routing does not see, and routing of
-  R05 and R06 stalled at about 41,000 violations there. Global placement now pads
-  every cell by two sites a side, which brings that area to about 14 pins per um2,
-  and R07's routing converged to one marker, an M4 spacing at a pin of candidate
-  bank 0 that 56 further iterations did not move. The ECO, finishing, GDS, views and
-  sign-off stages have run only on the dirty database of R05, which found and fixed
-  their faults (run R07).
+- **Hold ECO routing.** The ECO's router now routes only the changes, but its
+  first two passes still visit the whole die (about 13 to 20 minutes each), and a
+  pin without access point on an untouched net (DRT-1231) restarts it from the
+  beginning, as it did once in R09. It stops after 20 passes; on R07's database it
+  had 20 markers left after 12 passes.
+- **Detailed routing.** Global placement pads every cell by two sites a side, which
+  took the slot fan-out of return matching from about 20 to 14 pins per um2, and
+  routing converges (R07, R09). The one marker that stays is an M4 spacing at pin
+  `rd_out[0]` of candidate bank 1, 48 nm above the bank's lower edge, because the
+  floorplan stacks bank 1 directly on bank 0. The two banks need a gap, which
+  changes the floorplan and so needs a whole new run.
 - **Clock tree depth.** With the unit gates at the branch points (R06) the load
   power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
   after the tree is down to +5.5 ps. The quarter ratio has under one point of
@@ -156,10 +164,10 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   range. The return unit alone synthesizes to about 38,000 cells. Run R01 has the
   cause and a proposal (retired lanes fanned out one a cycle) that needs its own
   review before it is built. The RTL is frozen as it is.
-- **`make signoff` from a clean checkout** has not been run. R08 ran every stage
-  and check through make, but on a database that R07's run of the same flow had
-  routed, and the sign-off command by hand with `-j 10 --record`. A whole rebuild
-  takes about five hours on this machine, two of them in detailed routing.
+- **`make signoff` from a clean checkout** has not reached sign-off's verdict yet.
+  A clean clone of commit `de487ef` rebuilt R09's global-route and routed databases
+  byte for byte (about three hours to there) and was stopped in its ECO stage for
+  time. A whole rebuild with sign-off takes about five hours on this machine.
 - **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
   in control logic (bar 14). Three survivors change only orders that the
   specification leaves free. The fourth (a BIST start held at 1 inside the hold
@@ -178,10 +186,6 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   of chain 0, because Verilator 5.046 copies each queue of an array of queues into
   the next. The traced and simulated lengths come from the same netlist, so no
   fault target shows them disagreeing.
-- **Scan enable under the gate clones.** The tree stage hangs the `SE` pins of its
-  clock gate clones on the scan enable nets without buffers (up to 192 pins, 2.18 ns
-  of slew at SS on the dirty R05 database). The hold ECO now repairs these nets, but
-  the tree stage should buffer them itself.
 - **Scan budget in `func`.** The specification budgets the scan pins in `shift` only.
   The configuration adds a `func` budget of half the core period for `scan_in` and
   `scan_out` on chains 0 to 15, because the timer checks the stitched scan inputs in
