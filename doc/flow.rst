@@ -77,7 +77,10 @@ with the check are in ``flow/settings.py``.
 The state banks stand in the north row as two mirrored pairs. The west bank of
 each pair is mirrored (``MY``) and the east bank upright (``R0``), so both face the
 24 um logic channel between them. The candidate banks stand one above the other in
-the south-west corner and face east towards dispatch. The lane map stands at the
+the south-west corner and face east towards dispatch, with the two keep-outs (4 um)
+between them: bank 1's pin ``rd_out[0]`` lies 48 nm above its lower edge, and with
+bank 1 stacked directly on bank 0 every wire to that pin broke M4 spacing to bank 0
+(R07, R09). The lane map stands at the
 south edge in the middle and faces east towards return matching. The link RAM
 (``R0``) and the commit bank (``MY``) stand back to back just above the lane map,
 facing west and east.

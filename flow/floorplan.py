@@ -125,10 +125,13 @@ for pair, x in enumerate(pair_x):
     channels.append((x + bank_width, x + bank_width + s.CHANNEL_WIDTH))
 
 # Place the candidate banks
-# They stand in the south-west corner, one above the other, facing dispatch.
+# They stand in the south-west corner, one above the other, facing dispatch, with
+# the two keep-outs between them. Bank 1's pin rd_out[0] lies 48 nm above its
+# lower edge, and with bank 1 stacked directly on bank 0 every wire to that pin
+# broke M4 spacing to bank 0 (the one router marker of R07 and R09).
 cand_width, cand_height = size(s.CANDIDATE_BANKS[0])
 for n, name in enumerate(s.CANDIDATE_BANKS):
-    place_macro(name, 0.0, n * cand_height, "MY")
+    place_macro(name, 0.0, n * (cand_height + 2 * s.KEEP_OUT), "MY")
 
 # Place the lane map
 # It stands at the south edge between the dispatch and verdict pins and faces return matching.
