@@ -90,11 +90,11 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 21,771 (52.8%)
      - :doc:`r08_first_signoff_pass`
    * - R09
-     - new grid and tree, detailed routing, hold ECO
-     - +12.0 (extracted, after the ECO's setup repair)
-     - 0
-     - -46.6 before the ECO, +9.9 after its repair (extracted)
+     - new grid and tree, detailed routing, sign-off without the hold ECO (its router did not converge)
+     - -15.8 (extracted, sign-off)
+     - -16.2
+     - -35.3 (341 endpoints)
      - 0 (34.9% of the derated tracks used)
      - 1 router marker (abutted candidate banks)
-     - see the record
+     - 21,686 (52.6%)
      - :doc:`r09_tree_grid_eco`

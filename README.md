@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R07: the four state banks in the north
+The picture shows the routed design of run R09: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -18,69 +18,73 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The figures in the table below are those of run
-R08 (the flow of commit `1280eba` with `HOLD_ECO=none`, routed by R07), the first
-whole sign-off run, unless a row names R09. Sign-off's verdict on R08:
+The design is **not signed off**. The latest sign-off run is R09's: the flow of
+commit `df9db68` to detailed routing, then finishing, GDS and sign-off on the routed
+database without the hold ECO (`HOLD_ECO=none`), because the ECO's router did not
+converge (below). Sign-off's verdict:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL sutlej_hbu (not signed off): 22 passed; failed: ir, clocks, record; open: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 ```
 
-Run R09 (the flow of commit `df9db68`) addresses those failures and is in progress:
-
-- **Power grid.** M7 straps every 5.4 um and M8/M9 pairs of 2.0 um every 25 um.
-  On R08's final database OpenROAD's static analysis gives 1.96% on VSS (R08 2.82%,
-  limit 2.4%) and 1.67% on VDD.
-- **Clock tree.** Root gates are cloned at their branch points, port gates are
-  balanced 30 ps early instead of 70, leaf buffers drive at most 20 flops, and the
-  tree stage buffers the scan enable nets under the gate clones. After global
-  routing the intake entry registers sit within -30 to +31 ps of the mean clock
-  arrival at SS and -23 to +51 ps at FF (window 62.5 ps; R08 +80 and +102 ps at
-  sign-off).
-- **Hold ECO.** It now extracts in a session of its own, because the extractor
-  rewrites the router's patches and the router then counted millions of markers.
-  It routes only its changes, repairs setup before hold, and stops after 20 router
-  passes.
-- **Routing.** R09's detailed routing converged to one marker in 7,672 s, the same
-  M4 spacing as R07's: the pin `rd_out[0]` of candidate bank 1 lies 48 nm above the
-  bank's lower edge, and the floorplan stacks bank 1 directly on bank 0.
-- **Clean checkout.** `make signoff` in a fresh clone of commit `de487ef` rebuilt the
-  same global-route and routed databases byte for byte; it was stopped in the ECO
-  stage for time.
+- **ir** and **clocks** pass and fail only on their stale pending rows, which are now
+  removed: VSS drops 1.861% and VDD 1.576% against 2.4% (R08: 2.82%), after the grid
+  gained M7 straps every 5.4 um and M8/M9 pairs of 2.0 um every 25 um; port skew is
+  44.3 ps against 62.5 ps (R08: 102 ps) and clock slew 53.9 ps against 60 ps, after
+  the tree stage began to clone each root gate at its branch points.
+- **record** fails because `runs/signoff.csv` still holds R08's figures; R09's
+  sign-off ran in a scratch copy without `--record` (so `lock` was not applicable
+  there; it passes in the checkout).
+- **slack** (open): setup -15.8 ps at SS on two endpoints, which the ECO's setup repair
+  took to +12.0 ps; hold -22.3 ps at SS, -21.0 at TT, -35.3 at FF (R08: -97.1).
+- **electrical** (open): slew on 686 `SE` pins of gate clones on scan enable nets at
+  SS; capacitance passes.
+- **routing** (open): one M4 spacing at candidate bank 1's pin `rd_out[0]`, 48 nm
+  above the bank's lower edge, because the floorplan stacked bank 1 directly on bank
+  0. Commit `4ec0225` puts 4 um between them; that floorplan has not been routed.
+- **Hold ECO.** It now extracts in a session of its own (the extractor rewrote the
+  router's patches, and the router then counted millions of markers), routes only
+  its changes, and repairs setup before hold. On R09 its router stopped twice on a
+  pin without access point of an untouched net; the retry removed that net's wires
+  after the ECO had removed its guides, and the third start stayed at 1,831 markers.
+- **Clean checkout.** `make signoff` in a fresh clone of commit `de487ef` rebuilt R09's
+  global-route and routed databases byte for byte, and was stopped in its ECO stage
+  for time. No clean-checkout run has reached sign-off's verdict yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +13.7 ps at SS in `func` (sign-off, extracted wires); R07: -8.8 ps after the tree and +6.7 ps at global route | R08 `signoff`, R07 |
-| hold, every mode and corner | no negative slack | -51.8 ps at SS, -68.8 at TT, -97.1 at FF (524 endpoints), `intake_data` into the intake entry registers, without the hold ECO | R08 `signoff`, open |
-| global routing overflow | none | 0 (R05 29.5%, R06 29.7% of the derated tracks used; R07 33.4%) | R05, R06, R07 |
-| utilization | 52% | 52.8% routed (die 207.36 um square) | R08 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R08 `make targets` |
-| SLVT share | at most 25% of cells | 11.8% | R08 `make targets` |
-| clock skew at the flops | 40 ps | 148.2 ps SS, 146.7 TT, 146.9 FF (extracted wires) | R08 `make clock-report`, open |
-| clock insertion | 350 ps | 475.5 ps SS, 405.9 TT, 372.6 FF (extracted wires) | R08 `make clock-report`, open |
-| placed cells | about 50,000 | 83,367 standard cells without taps or fillers, tree and hold buffers included | R08, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R08 `make scan-shift` |
-| idle and quarter-load power | 15% and 40% of full load | 9.3% and 40.1% of the standard cells' full-load power (extracted wires, TT); 35.4% for the quarter load with the macros | R08 `make power-ratios`, open |
-| static IR drop | at most 2.4% at full load | VDD within the limit; VSS 2.82% at candidate bank 0 | R08 `signoff`, open |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; the router left one marker | R08 `signoff` |
+| setup, every mode and corner | no negative slack | -15.8 ps at SS in `func` on 2 endpoints without the ECO; +12.0 ps after the ECO's setup repair (extracted wires, not signed off) | R09 `signoff`, open |
+| hold, every mode and corner | no negative slack | -22.3 ps at SS, -21.0 at TT, -35.3 at FF (341 endpoints), scan inputs, without the hold ECO | R09 `signoff`, open |
+| global routing overflow | none | 0 (34.9% of the derated tracks used) | R09 |
+| utilization | 52% | 52.6% routed (die 207.36 um square) | R09 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R09 `make targets` |
+| SLVT share | at most 25% of cells | 11.2% | R09 `make targets` |
+| clock skew at the flops | 40 ps | 88.4 ps SS, 76.8 TT, 78.1 FF (extracted wires) | R09 `make clock-report`, open |
+| clock insertion | 350 ps | 439.2 ps SS, 361.1 TT, 323.8 FF (extracted wires) | R09 `make clock-report`, open |
+| port registers against the mean clock arrival | within 62.5 ps | 44.0 ps SS, 43.9 TT, 44.3 FF | R09 `signoff` |
+| placed cells | about 50,000 | 81,915 standard cells without fillers, tree buffers included, without the ECO's cells | R09 `signoff`, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R09 `make scan-shift` |
+| idle and quarter-load power | 15% and 40% of full load | 11.6% and 41.2% of the standard cells' full-load power (extracted wires, TT); 36.1% for the quarter load with the macros | R09 `make power-ratios`, open |
+| static IR drop | at most 2.4% at full load | VSS 1.861%, VDD 1.576% | R09 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; the router left one marker | R09 `signoff`, open |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R08). Both protocol models pass
+of lines and branches, and mutants pass (R09 `signoff`). Both protocol models pass
 (`make model`).
 
-The worst path of each mode and corner in sign-off (R08):
+The worst path of each mode and corner in sign-off (R09, without the hold ECO):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +13.7 | `u_return.r3_valid_reg` to `u_return.slot_verdict[250]_reg` | -51.8 | `intake_data[595]` to `u_intake.entry1[595]_reg` |
-| `func` | TT | +174.7 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -68.8 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
-| `func` | FF | +246.5 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -97.1 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
-| `shift` | SS | +1,008.7 | `u_regs.ack_level_reg` to `u_regs.u_ack_sync.meta_reg` (maximum delay) | -51.8 | `intake_data[595]` to `u_intake.entry1[595]_reg` |
-| `shift` | TT | +1,093.0 | the same | -68.8 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
-| `shift` | FF | +1,141.4 | the same | -97.1 | `intake_data[234]` to `u_intake.entry1[234]_reg` |
+| `func` | SS | -15.8 | `resume_ready` to `u_resume.resume_data[475]_reg` | -22.3 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
+| `func` | TT | +151.8 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -21.0 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
+| `func` | FF | +226.8 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -35.3 | `u_resume.second_data[218]_reg` to `u_resume.resume_data[240]_reg/SI` |
+| `shift` | SS | +1,101.6 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | -22.3 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
+| `shift` | TT | +1,150.2 | the same | -21.0 | the same |
+| `shift` | FF | +1,176.2 | the same | -35.3 | `u_resume.second_data[218]_reg` to `u_resume.resume_data[240]_reg/SI` |
 
 ### RTL freeze
 
@@ -140,30 +144,33 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Hold ECO routing.** The ECO's router now routes only the changes, but its
-  first two passes still visit the whole die (about 13 to 20 minutes each), and a
-  pin without access point on an untouched net (DRT-1231) restarts it from the
-  beginning, as it did once in R09. It stops after 20 passes; on R07's database it
-  had 20 markers left after 12 passes.
+- **Hold ECO routing.** The ECO's router routes only the changes now, but its first
+  two passes visit the whole die (13 to 20 minutes each), and a pin without access
+  point on an untouched net (DRT-1231) restarts it from the beginning. Its retry
+  removes that net's wires after the ECO has removed the net's guides, and in R09
+  the third start stayed at 1,831 markers. The retry has to route such a net
+  globally again first, or the ECO has to keep every net's guides; neither has been
+  tried. Until then hold (-35.3 ps at FF) and the scan enable slew stay open.
 - **Detailed routing.** Global placement pads every cell by two sites a side, which
   took the slot fan-out of return matching from about 20 to 14 pins per um2, and
-  routing converges (R07, R09). The one marker that stays is an M4 spacing at pin
-  `rd_out[0]` of candidate bank 1, 48 nm above the bank's lower edge, because the
-  floorplan stacks bank 1 directly on bank 0. The two banks need a gap, which
-  changes the floorplan and so needs a whole new run.
-- **Clock tree depth.** With the unit gates at the branch points (R06) the load
-  power ratios pass, but insertion is 439.9 ps at SS against 350 ps and setup slack
-  after the tree is down to +5.5 ps. The quarter ratio has under one point of
-  margin. None of these has been measured on extracted wires.
-- **Clock skew.** 93.1 ps at SS against 40 ps (R06), from placement estimates. Part
-  of it is the 70 ps by which the tree clocks the intake entry registers and the
-  macros early, which saves about 2,000 hold buffers behind the ports. The plan's
-  skew target does not allow for such useful skew yet.
-- **Size.** The design has 79,634 standard cells without taps at global routing
-  against the planned 50,000, with `NUM_BINS` already at 32, the low end of its
-  range. The return unit alone synthesizes to about 38,000 cells. Run R01 has the
-  cause and a proposal (retired lanes fanned out one a cycle) that needs its own
-  review before it is built. The RTL is frozen as it is.
+  routing converges in about two hours (R07, R09). The one marker that stays is an
+  M4 spacing at pin `rd_out[0]` of candidate bank 1, 48 nm above the bank's lower
+  edge, because the floorplan stacked bank 1 directly on bank 0. Commit `4ec0225`
+  puts 4 um between them; the floorplan and grid stages pass with it, but it has
+  not been placed or routed.
+- **Clock skew and insertion.** 88.4 ps and 439.2 ps at SS on extracted wires
+  (R09), against the plan's 40 ps and 350 ps (R08: 148.2 and 475.5 ps). Part of the
+  skew is deliberate: the macro gates are balanced 70 ps early and the port gates
+  30 ps early, which the plan's skew target does not allow for. Sign-off's own
+  clock checks pass.
+- **Load power ratios.** Quarter load takes 41.2% of full-load standard-cell power
+  against 40%, and idle 11.6% against 15% (R09; R08 40.1% and 9.3%). The root gate
+  clones hang on the root tree, whose buffers run whenever the clock does.
+- **Size.** The design has 81,915 standard cells without fillers at sign-off (R09),
+  tree buffers included, against the planned 50,000, with `NUM_BINS` already at 32,
+  the low end of its range. The return unit alone synthesizes to about 38,000 cells.
+  Run R01 has the cause and a proposal (retired lanes fanned out one a cycle) that
+  needs its own review before it is built. The RTL is frozen as it is.
 - **`make signoff` from a clean checkout** has not reached sign-off's verdict yet.
   A clean clone of commit `de487ef` rebuilt R09's global-route and routed databases
   byte for byte (about three hours to there) and was stopped in its ECO stage for
@@ -174,12 +181,12 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   logic) differs from the design only with `scan_en` at 1, which functional mode
   never has. The draw over all modules sits exactly at its bar.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. Their slew, capacitance and routability have not been judged by
-  sign-off yet.
-- **CI time.** A clean-clone run of `.ci/run` on commit `a6a589a` took 23 minutes
-  (6 passed, 0 failed), against an aim of 20. Placement is about 17 of them. A
-  clean-clone run on commit `0f939c2` passed as well (6 passed, 0 failed) in 35
-  minutes, while two routing runs shared the machine.
+  from synthesis. R09's sign-off judged the tree stage's 2,594 of them (no slew or
+  capacitance miss on them); the ECO's have not been judged.
+- **CI time.** Clean-clone runs of `.ci/run` took 23 minutes (commit `a6a589a`),
+  35 minutes (`0f939c2`, two routing runs on the machine) and 32 minutes (`27bba9f`,
+  an ECO on the machine), all 6 passed and 0 failed, against an aim of 20.
+  Placement is about 17 minutes of it.
 - **Scan-shift check.** Each chain is traced in the netlist and held to its own
   simulated length, and two chains with swapped scan inputs fail
   (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
