@@ -156,8 +156,9 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   routing converges in about two hours (R07, R09). The one marker that stays is an
   M4 spacing at pin `rd_out[0]` of candidate bank 1, 48 nm above the bank's lower
   edge, because the floorplan stacked bank 1 directly on bank 0. Commit `4ec0225`
-  puts 4 um between them; the floorplan and grid stages pass with it, but it has
-  not been placed or routed.
+  puts 4 um between them; placed with the flow of that commit, the floorplan check
+  passes (bank 1 at y = 48.192 um, 47.6 um2 of hold room for 74 inputs), but it
+  has not been routed.
 - **Clock skew and insertion.** 88.4 ps and 439.2 ps at SS on extracted wires
   (R09), against the plan's 40 ps and 350 ps (R08: 148.2 and 475.5 ps). Part of the
   skew is deliberate: the macro gates are balanced 70 ps early and the port gates
