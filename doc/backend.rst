@@ -39,8 +39,8 @@ reruns only when that record changes.
      - ``build/signoff/``, ``build/checks/``, ``build/gatesim/``
 
 The clock tree stage runs at ``NUM_THREADS`` (4). Global and detailed routing and
-the ECO run at ``ROUTE_THREADS`` (8). Results depend on the thread count, so compare runs only at
-the same counts.
+the ECO run at ``ROUTE_THREADS`` (12; 8 up to run R09). Results depend on the
+thread count, so compare runs only at the same counts.
 
 Clock trees
 -----------
@@ -97,7 +97,9 @@ Routing
 
 Global routing keeps 30% of M2, 25% of M3 and 20% of M4 to M7 free for pin
 access, and fails on any overflow. The stage then repairs design rules and setup
-on the global-route parasitics and saves ``global_route.odb``, from which the
+on the global-route parasitics, with the scan enable nets again freed from their
+case analysis (the tree stage's repair on placement estimates left 686 ``SE`` pins
+over the slew limit at SS in R09), and saves ``global_route.odb``, from which the
 detailed routing stage starts. Hold waits for the
 ECO stage, because each hold buffer at this point reroutes its nets globally, and
 such a repair did not finish within 35 minutes. Detailed routing runs on M2 to M7
@@ -121,11 +123,12 @@ repairs setup, which extracted wires can read a few ps worse than global routing
 did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other
 routed cell locked. The nets of those cells, and the nets that the detailed router
 left markers on, lose their wires, and incremental global routing gives them new
-guides. Every other net keeps its wires and loses its guides, so that track
-assignment and the router's first passes, which leave routed nets alone, see only
-the nets to be routed. If the detailed router stops on a pin without access point
-(DRT-1231) of a net that the ECO did not touch, that net's wires are removed as well
-and the router runs again.
+guides. Every other net keeps its wires and its guides. If the detailed router
+stops on a pin without access point (DRT-1231) of a net that the ECO did not touch,
+that net's wires are removed as well and the router runs again; the net routes by
+the guides that it kept. In R09 the nets that kept their wires also lost their
+guides, to narrow track assignment to the changed nets; a net removed for the retry
+then had neither wires nor guides, and the third start stayed at 1,831 markers.
 
 In an ECO the router's first two passes still visit the whole die, about 13 minutes
 each, and its passes over stubborn tiles then take 7 to 9 minutes each wherever

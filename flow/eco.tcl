@@ -113,26 +113,14 @@ global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing of the changed nets done"
 
-# Keep the router to the changed nets
-# Nets that keep their wires lose their guides, so that track assignment and
-# the router's first passes see only the nets that lost theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco: $cleared routed nets keep their wires and lose their guides"
-
 # Route in detail
-# The router can stop on a pin without access point (DRT-1231) of a net that
-# the ECO did not touch. That net loses its wires too, keeps its guides, and
-# the router starts again. Each start repeats pin access, which takes half an
-# hour on this design, so five starts are the most.
+# Every net keeps its guides. In run R09 the nets that kept their wires lost
+# their guides here, to keep track assignment to the changed nets; but the
+# router can stop on a pin without access point (DRT-1231) of a net that the
+# ECO did not touch, and such a net, once its wires were removed for the
+# retry, had nothing left to route by (1,831 markers that stayed). That net
+# now loses its wires, keeps its guides, and the router starts again. Each
+# start repeats pin access and the first passes, so five starts are the most.
 file delete -force $report_dir/eco_drc.rpt
 for {set start 1} {1} {incr start} {
   utl::teeStringBegin

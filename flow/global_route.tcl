@@ -24,9 +24,14 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $rep
 # Repair with global route parasitics
 # Hold waits for the extracted wires of the ECO stage, since each hold buffer
 # here reroutes its nets globally and the repair ran for over half an hour
-# without finishing.
+# without finishing. The constraints hold scan_en and test_mode at 0, which
+# keeps repair_design off their nets; the tree stage's repair of those nets on
+# placement estimates left 686 SE pins of gate clones over the slew limit at SS
+# in run R09, so their case analysis is lifted here too.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # Legalise and reroute what repair moved

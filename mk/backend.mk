@@ -65,7 +65,7 @@ export ROUTE_ITERATIONS ?= 64
 # its stubborn-tile passes then take 7 to 9 minutes each where markers stay, so
 # it stops after ECO_ROUTE_ITERATIONS and leaves what remains to sign-off.
 export ECO_ROUTE_ITERATIONS ?= 20
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # Liberty views, one session each
