@@ -95,8 +95,16 @@ stage lifts that case analysis while it repairs slew and capacitance.
 Routing
 -------
 
-Global routing keeps 30% of M2, 25% of M3 and 20% of M4 to M7 free for pin
-access, and fails on any overflow. The stage then repairs design rules and setup
+Global routing keeps 30% of M2 and 25% of M3 free for pin access, 10% of M4 and
+M5 and 5% of M6 and M7, and fails on any overflow. With 20% kept on M4 to M7, as
+up to run R09, the R10 placement needed ten overflow passes, and their rip-up
+detoured the clock branch nets to up to 3.7 times their half perimeter (the
+upper layers were at most 35% used). Clock arrival at SS on the global-route
+parasitics then rose by 49 ps on average and by up to 157 ps at the intake entry
+registers over the tree stage's estimate, and hold at FF read -59 ps before
+repair. With the present adjustments the same placement still takes nine
+overflow passes, but the arrivals rise by 17 ps on average and 30 ps at most,
+and hold reads +0.4 ps. The stage then repairs design rules and setup
 on the global-route parasitics, with the scan enable nets again freed from their
 case analysis (the tree stage's repair on placement estimates left 686 ``SE`` pins
 over the slew limit at SS in R09), and saves ``global_route.odb``, from which the

@@ -8,10 +8,14 @@ file mkdir $report_dir
 
 # Leave room on the lower layers
 # Cell pins crowd M2 and M3, so global routing keeps more of their tracks free
-# for the detailed router's pin access.
+# for the detailed router's pin access. M4 to M7 keep less: at 0.20 there, the
+# router's overflow passes detoured clock branch nets to up to 3.7 times their
+# half perimeter while M5 to M7 stayed under 35% used, and clock arrival at the
+# intake entry registers rose by 157 ps over the tree's estimate.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M5 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # Route globally
 # Congestion that global routing cannot clear stops the stage here, since the
