@@ -125,7 +125,14 @@ extractor rewrites the router's patches in the wires that it reads: a detailed r
 that started from an extracted database on R07 counted over 5 million markers in its
 first iteration and found hundreds of nets whose pins no longer met.
 
-``flow/eco.tcl`` reads the saved database and the parasitics, repairs slew,
+Every extraction of the flow (the ECO's two, finishing and the views) first gives
+each cut layer the resistance that the platform's ``setRC.tcl`` states, because the
+technology LEF gives vias none. Without it the extractor counted every via at 0
+ohm, and in R10 sign-off found 13 pins over the slew limit at SS (worst 0.402 ns
+against 0.32 ns) on three nets that the ECO had seen within it.
+
+``flow/eco.tcl`` reads the saved database and the parasitics, repairs slew (5%
+inside the limit),
 capacitance and fanout (with the scan enable nets freed from their case analysis),
 repairs setup, which extracted wires can read a few ps worse than global routing
 did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other

@@ -28,9 +28,10 @@ global_route -start_incremental
 # Repair slew, capacitance and fanout
 # The constraints hold scan_en and test_mode at 0, which keeps repair_design off
 # their nets, and the tree stage hangs the SE pins of its clock gate clones on
-# those nets without buffers.
+# those nets without buffers. Slew is repaired 5% inside the limit, since the
+# nets that the ECO routes again change their wires after this repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup on the routed wires
@@ -170,6 +171,7 @@ write_db $flow_dir/eco.odb
 puts "eco: wrote $flow_dir/eco.odb"
 
 # Report timing on the new wires
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/eco.spef

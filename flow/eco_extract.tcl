@@ -27,6 +27,7 @@ write_db $eco_dir/named.odb
 
 # Extract
 # The platform's rules give one extraction, which stands in both corners.
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_dir/route.spef

@@ -48,6 +48,7 @@ write_verilog -remove_cells $physical_only $flow_dir/final.v
 puts "finish: wrote $flow_dir/final.odb, final.def and final.v"
 
 # Report timing on extracted parasitics
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_dir/final.spef

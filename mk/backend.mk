@@ -108,10 +108,10 @@ endef
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
-FINISH_INPUTS = flow/finish.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+FINISH_INPUTS = flow/finish.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
-VIEWS_INPUTS = flow/extract.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
+VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
 
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
