@@ -98,3 +98,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 1 router marker (abutted candidate banks)
      - 21,686 (52.6%)
      - :doc:`r09_tree_grid_eco`
+   * - R10
+     - candidate-bank gap, layer adjustments against clock detours, hold ECO to a clean database, sign-off
+     - +4.3 (extracted, sign-off)
+     - 0
+     - +5.9
+     - 0 (31.6% of the derated tracks used)
+     - 0 router markers
+     - 21,748 (52.8%)
+     - :doc:`r10_clock_detours_eco`

@@ -18,73 +18,71 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off run is R09's: the flow of
-commit `df9db68` to detailed routing, then finishing, GDS and sign-off on the routed
-database without the hold ECO (`HOLD_ECO=none`), because the ECO's router did not
-converge (below). Sign-off's verdict:
+The design is **not signed off**. The latest sign-off run is R10's: the flow of
+commit `2642ee9` from synthesis to GDS in this checkout, the hold ECO included, and
+`signoff run -j 10 --record signoff/sutlej_hbu.toml`. Sign-off's verdict:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 22 passed; failed: ir, clocks, record; open: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL sutlej_hbu (not signed off): 25 passed; failed: routing, slack, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-- **ir** and **clocks** pass and fail only on their stale pending rows, which are now
-  removed: VSS drops 1.861% and VDD 1.576% against 2.4% (R08: 2.82%), after the grid
-  gained M7 straps every 5.4 um and M8/M9 pairs of 2.0 um every 25 um; port skew is
-  44.3 ps against 62.5 ps (R08: 102 ps) and clock slew 53.9 ps against 60 ps, after
-  the tree stage began to clone each root gate at its branch points.
-- **record** fails because `runs/signoff.csv` still holds R08's figures; R09's
-  sign-off ran in a scratch copy without `--record` (so `lock` was not applicable
-  there; it passes in the checkout).
-- **slack** (open): setup -15.8 ps at SS on two endpoints, which the ECO's setup repair
-  took to +12.0 ps; hold -22.3 ps at SS, -21.0 at TT, -35.3 at FF (R08: -97.1).
-- **electrical** (open): slew on 686 `SE` pins of gate clones on scan enable nets at
-  SS; capacitance passes.
-- **routing** (open): one M4 spacing at candidate bank 1's pin `rd_out[0]`, 48 nm
-  above the bank's lower edge, because the floorplan stacked bank 1 directly on bank
-  0. Commit `4ec0225` puts 4 um between them; that floorplan has not been routed.
-- **Hold ECO.** It now extracts in a session of its own (the extractor rewrote the
-  router's patches, and the router then counted millions of markers), routes only
-  its changes, and repairs setup before hold. On R09 its router stopped twice on a
-  pin without access point of an untouched net; the retry removed that net's wires
-  after the ECO had removed its guides, and the third start stayed at 1,831 markers.
-- **Clean checkout.** `make signoff` in a fresh clone of commit `de487ef` rebuilt R09's
-  global-route and routed databases byte for byte, and was stopped in its ECO stage
-  for time. No clean-checkout run has reached sign-off's verdict yet.
+- **slack**, **routing** and **record** pass and fail only on their pending rows,
+  which are now removed. Setup is +4.3 ps at SS and hold +5.9 ps at FF in both
+  modes; the router left no marker (4 um between the candidate banks); and
+  `runs/signoff.csv` holds this run's figures.
+- **electrical** (open): 13 pins over the slew limit at SS (worst 0.402 ns against
+  0.32 ns) on three nets that the ECO had seen within it. The flow's extractions
+  counted vias at 0 ohm, because the technology LEF gives them no resistance, while
+  sign-off gives each cut layer the platform's figure. Commit `88bb8a6` gives every
+  extraction of the flow the same via resistance; its ECO has not been signed off.
+  Capacitance passes.
+- **Hold ECO.** It keeps every net's guides now; on R10 it added 220 hold buffers and
+  45 slew buffers and routed them to no marker in 38 minutes.
+- **Global routing.** At the old layer adjustments its overflow passes detoured the
+  clock branch nets and clocked the intake entry registers up to 157 ps late (hold
+  -155 ps at FF). Commit `2642ee9` keeps less of M4 to M7 free, and the run
+  continued from there.
+- **Clean checkout.** R10 rebuilt every stage from the committed files in a checkout
+  whose build folder was empty, stage by stage; no single `make signoff` from a fresh
+  clone has reached sign-off's verdict yet.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | -15.8 ps at SS in `func` on 2 endpoints without the ECO; +12.0 ps after the ECO's setup repair (extracted wires, not signed off) | R09 `signoff`, open |
-| hold, every mode and corner | no negative slack | -22.3 ps at SS, -21.0 at TT, -35.3 at FF (341 endpoints), scan inputs, without the hold ECO | R09 `signoff`, open |
-| global routing overflow | none | 0 (34.9% of the derated tracks used) | R09 |
-| utilization | 52% | 52.6% routed (die 207.36 um square) | R09 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R09 `make targets` |
-| SLVT share | at most 25% of cells | 11.2% | R09 `make targets` |
-| clock skew at the flops | 40 ps | 88.4 ps SS, 76.8 TT, 78.1 FF (extracted wires) | R09 `make clock-report`, open |
-| clock insertion | 350 ps | 439.2 ps SS, 361.1 TT, 323.8 FF (extracted wires) | R09 `make clock-report`, open |
-| port registers against the mean clock arrival | within 62.5 ps | 44.0 ps SS, 43.9 TT, 44.3 FF | R09 `signoff` |
-| placed cells | about 50,000 | 81,915 standard cells without fillers, tree buffers included, without the ECO's cells | R09 `signoff`, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R09 `make scan-shift` |
-| idle and quarter-load power | 15% and 40% of full load | 11.6% and 41.2% of the standard cells' full-load power (extracted wires, TT); 36.1% for the quarter load with the macros | R09 `make power-ratios`, open |
-| static IR drop | at most 2.4% at full load | VSS 1.861%, VDD 1.576% | R09 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; the router left one marker | R09 `signoff`, open |
+| setup, every mode and corner | no negative slack | +4.3 ps at SS (`func` and `shift`) | R10 `signoff` |
+| hold, every mode and corner | no negative slack | +9.4 ps at SS and TT, +5.9 ps at FF | R10 `signoff` |
+| slew and capacitance | within the Liberty limits | slew: 13 pins over at SS, worst 0.402 ns against 0.32 ns; capacitance passes | R10 `signoff`, open |
+| global routing overflow | none | 0 (31.6% of the derated tracks used) | R10 |
+| utilization | 52% | 52.8% routed (die 207.36 um square) | R10 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R10 `make targets` |
+| SLVT share | at most 25% of cells | 11.4% | R10 `make targets` |
+| clock skew at the flops | 40 ps | 75.2 ps SS, 53.6 TT, 50.8 FF (extracted wires) | R10 `make clock-report`, open |
+| clock insertion | 350 ps | 400.9 ps SS, 317.7 TT, 284.1 FF (extracted wires) | R10 `make clock-report`, open at SS |
+| port registers against the mean clock arrival | within 62.5 ps | 42.2 ps SS, 29.0 TT, 29.8 FF | R10 `signoff` |
+| clock slew | at most 60 ps | 57.1 ps at TT | R10 `signoff` |
+| placed cells | about 50,000 | 82,728 standard cells without fillers, tree, hold and ECO buffers included | R10 `signoff`, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R10 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 11.6% (extracted wires, TT) | R10 `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.3%, which the project also judges | R10 `make power-ratios`, open for the standard cells |
+| static IR drop | at most 2.4% at full load | VSS 1.910%, VDD 1.645% | R10 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R10 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R09 `signoff`). Both protocol models pass
+of lines and branches, and mutants pass (R10 `signoff`). Both protocol models pass
 (`make model`).
 
-The worst path of each mode and corner in sign-off (R09, without the hold ECO):
+The worst path of each mode and corner in sign-off (R10):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | -15.8 | `resume_ready` to `u_resume.resume_data[475]_reg` | -22.3 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
-| `func` | TT | +151.8 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -21.0 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
-| `func` | FF | +226.8 | `verdict_valid` to `u_return.u_entry1_gate.u_icg` | -35.3 | `u_resume.second_data[218]_reg` to `u_resume.resume_data[240]_reg/SI` |
-| `shift` | SS | +1,101.6 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | -22.3 | `scan_in[11]` to `u_return.slot_verdict[437]_reg/SI` |
-| `shift` | TT | +1,150.2 | the same | -21.0 | the same |
-| `shift` | FF | +1,176.2 | the same | -35.3 | `u_resume.second_data[218]_reg` to `u_resume.resume_data[240]_reg/SI` |
+| `func` | SS | +4.3 | `u_intake.pipe_busy_reg` to `u_intake.offer_slot[3]_reg` | +9.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `func` | TT | +170.7 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +9.6 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `func` | FF | +247.7 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +5.9 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
+| `shift` | SS | +1,044.7 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | +9.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `shift` | TT | +1,111.2 | the same | +9.6 | the same |
+| `shift` | FF | +1,149.0 | the same | +5.9 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
 
 ### RTL freeze
 
@@ -144,46 +142,41 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Hold ECO routing.** The ECO's router routes only the changes now, but its first
-  two passes visit the whole die (13 to 20 minutes each), and a pin without access
-  point on an untouched net (DRT-1231) restarts it from the beginning. Its retry
-  removes that net's wires after the ECO has removed the net's guides, and in R09
-  the third start stayed at 1,831 markers. The retry has to route such a net
-  globally again first, or the ECO has to keep every net's guides; neither has been
-  tried. Until then hold (-35.3 ps at FF) and the scan enable slew stay open.
-- **Detailed routing.** Global placement pads every cell by two sites a side, which
-  took the slot fan-out of return matching from about 20 to 14 pins per um2, and
-  routing converges in about two hours (R07, R09). The one marker that stays is an
-  M4 spacing at pin `rd_out[0]` of candidate bank 1, 48 nm above the bank's lower
-  edge, because the floorplan stacked bank 1 directly on bank 0. Commit `4ec0225`
-  puts 4 um between them; placed with the flow of that commit, the floorplan check
-  passes (bank 1 at y = 48.192 um, 47.6 um2 of hold room for 74 inputs), but it
-  has not been routed.
-- **Clock skew and insertion.** 88.4 ps and 439.2 ps at SS on extracted wires
-  (R09), against the plan's 40 ps and 350 ps (R08: 148.2 and 475.5 ps). Part of the
-  skew is deliberate: the macro gates are balanced 70 ps early and the port gates
-  30 ps early, which the plan's skew target does not allow for. Sign-off's own
-  clock checks pass.
-- **Load power ratios.** Quarter load takes 41.2% of full-load standard-cell power
-  against 40%, and idle 11.6% against 15% (R09; R08 40.1% and 9.3%). The root gate
-  clones hang on the root tree, whose buffers run whenever the clock does.
-- **Size.** The design has 81,915 standard cells without fillers at sign-off (R09),
-  tree buffers included, against the planned 50,000, with `NUM_BINS` already at 32,
-  the low end of its range. The return unit alone synthesizes to about 38,000 cells.
-  Run R01 has the cause and a proposal (retired lanes fanned out one a cycle) that
-  needs its own review before it is built. The RTL is frozen as it is.
-- **`make signoff` from a clean checkout** has not reached sign-off's verdict yet.
-  A clean clone of commit `de487ef` rebuilt R09's global-route and routed databases
-  byte for byte (about three hours to there) and was stopped in its ECO stage for
-  time. A whole rebuild with sign-off takes about five hours on this machine.
+- **Slew at SS.** 13 pins on three nets over the limit in R10 (worst 0.402 ns
+  against 0.32 ns), because the flow extracted vias at 0 ohm. Commit `88bb8a6` gives
+  the flow's extractions the platform's via resistance and makes the ECO repair slew
+  5% inside the limit; that ECO (56 slew violations found, 70 buffers, 220 hold
+  buffers, no marker) has not been signed off.
+- **Clock skew and insertion.** 75.2 ps and 400.9 ps at SS on extracted wires (R10),
+  against the plan's 40 ps and 350 ps (R09: 88.4 and 439.2 ps); TT and FF insertion
+  pass. Part of the skew is deliberate: the port gates are balanced 30 ps early and
+  the macro gates 70 ps early, which the plan's skew target does not allow for.
+  Sign-off's own clock checks pass. A tree with one leaf level below each root gate,
+  shared delay chains and port gates 20 ps early gave 40.3 ps and 357.0 ps on
+  placement estimates, where R10's tree gave 66.3 and 410.9 ps, and held up at global
+  routing; it has not been routed (run R10's record).
+- **Quarter-load power of the standard cells.** 41.3% of their full-load power
+  against 40% (R10; R09 41.2%). The specification's ratio, which counts the macros,
+  passes at 36.1%, and idle passes at 11.6%. The root gate clones hang on the root
+  tree, whose buffers run whenever the clock does.
+- **Size.** The design has 82,728 standard cells without fillers at sign-off (R10),
+  tree, hold and ECO buffers included, against the planned 50,000, with `NUM_BINS`
+  already at 32, the low end of its range. The return unit alone synthesizes to about
+  38,000 cells. Run R01 has the cause and a proposal (retired lanes fanned out one a
+  cycle) that needs its own review before it is built. The RTL is frozen as it is.
+- **`make signoff` from a clean checkout** has not reached sign-off's verdict in one
+  command. R10 rebuilt every stage from the committed files in a checkout with an
+  empty build folder, stage by stage, in about 2 h 40 min to the routed database at
+  12 routing threads, 40 minutes of ECO and 65 minutes of sign-off. A clean clone of
+  commit `de487ef` had rebuilt R09's global-route and routed databases byte for byte.
 - **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
   in control logic (bar 14). Three survivors change only orders that the
   specification leaves free. The fourth (a BIST start held at 1 inside the hold
   logic) differs from the design only with `scan_en` at 1, which functional mode
   never has. The draw over all modules sits exactly at its bar.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. R09's sign-off judged the tree stage's 2,594 of them (no slew or
-  capacitance miss on them); the ECO's have not been judged.
+  from synthesis. R10's sign-off judged all 2,895 of them, the ECO's 220 included,
+  with no slew or capacitance miss on them.
 - **CI time.** Clean-clone runs of `.ci/run` took 23 minutes (commit `a6a589a`),
   35 minutes (`0f939c2`, two routing runs on the machine) and 32 minutes (`27bba9f`,
   an ECO on the machine), all 6 passed and 0 failed, against an aim of 20.
