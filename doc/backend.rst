@@ -56,31 +56,45 @@ stands at the east ``clk`` pin and drives a trunk of ``BUFx16f`` buffers every
 a tree of its own.
 
 The 43 gates on the root nets (the unit, table, port and macro gates of the RTL)
-each get a tree of their own below them, so a unit whose gate is off stops its
-whole branch. A unit's branches can span most of the die: the intake entry
+each get one level of leaf buffers (``BUFx12f``) below them, and each root gate is
+then cloned over its leaf buffers, one clone for at most 10 of them within 40 um
+(``CTS_ROOT_GATE_FANOUT``, ``CTS_ROOT_GATE_DIAMETER_UM``). A unit whose gate is off
+so still stops its whole branch, and no clone drives a long net: the intake entry
 registers follow the ``intake_data`` pins over 180 by 140 um, and one gate in their
-middle drove over 92 fF of wire in R08, slowly and late. Once its tree is built,
-each root gate is therefore cloned at the branch points, one clone for at most 4
-branches within 50 um (``CTS_ROOT_GATE_FANOUT``, ``CTS_ROOT_GATE_DIAMETER_UM``). The
-gates that synthesis inferred for single registers are split into clones as well.
-Each such clone drives at most 20 flops or 8 gates within 20 um and stands in the
-middle of them. The gates that drive SRAM
-clock pins stay beside their macros and hang on the register tree like any other
-gate. Gates are sized by load and moved to SLVT. Leaf buffers (``BUFx12f``) drive
-clusters of clones and flops, and branch buffers (``BUFx16f``) drive clusters of
-leaf buffers, below each unit gate and above the unit gates alike.
+middle drove over 92 fF of wire in R08. The gates that synthesis inferred for
+single registers are split into clones as well. Each such clone drives at most 20
+flops or 8 gates within 20 um and stands in the middle of them, and a leaf buffer
+drives either gates or flops, since a gate's clock pin loads it like four flops.
+The gates that drive SRAM clock pins stay beside their macros and hang on the
+register tree like any other gate. Gates are sized by load and moved to SLVT.
+Above the gates, a first level of ``BUFx16f`` buffers drives at most 8 root gates
+within 40 um (``CTS_TOP_FANOUT``, ``CTS_TOP_DIAMETER_UM``), and branch buffers at
+most 5 of the level below within 80 um.
 
-Balancing adds ``BUFx2`` delay buffers in front of gate clock pins and of flops that
-a tree buffer drives directly, never in front of a tree buffer, whose edge they
-would slow. Each round measures the delay of one such buffer and keeps the target
-of the first round, so the insertion does not creep. The gates of the macros and
-of the registers that take the ``tex_in``, ``intake`` and entry inputs are balanced
-early. Those inputs have a minimum input delay of zero, so an early capture clock
-saves hold buffers behind the ports, and the setup slack into these registers is
-over 300 ps. Macro gates are balanced 70 ps early (``CTS_EARLY_PS``). Sign-off holds
+Balancing adds ``BUFx2`` delay buffers, never in front of a tree buffer, whose edge
+they would slow. Loads that need the same delay share one chain, whose last buffers
+each drive at most 4 flops (``CTS_DELAY_FANOUT``), one gate or macro (``BUFx4f`` for
+a large gate or a macro), or a gate's leaf buffers (``BUFx16f``): in R10 a ``BUFx2``
+that drove a whole leaf cluster took 43.6 ps where balancing counted 20 to 22 ps,
+and such branches ended late. A root gate's delay goes behind the gate, where it
+stops with the unit, and the gate, which then drives one buffer, shrinks. Each
+round measures the delay of one delay buffer and keeps the target of the first
+round, so the insertion does not creep. The gates of the macros and of the
+registers that take the ``tex_in``, ``intake`` and entry inputs are balanced early.
+Those inputs have a minimum input delay of zero, so an early capture clock saves
+hold buffers behind the ports, and the setup slack into these registers is over
+300 ps. Macro gates are balanced 70 ps early (``CTS_EARLY_PS``). Sign-off holds
 registers on port paths within 62.5 ps (5% of the period) of the mean clock
-arrival, so the port gates (``CTS_EARLY_GATES``) are balanced only 30 ps early
+arrival, so the port gates (``CTS_EARLY_GATES``) are balanced only 20 ps early
 (``CTS_PORT_EARLY_PS``).
+
+With two levels of unit tree below each root gate and branch buffers over 100 um,
+as in R10, 243 ps of the 380 ps mean insertion at SS came before the root gates,
+and the port registers, meant to be early, were the latest sinks under three
+buffer levels and set the balancing target. The present tree gave 40.3 ps of skew
+and 357.0 ps of insertion at SS on placement estimates of R10's placement, against
+66.3 and 410.9 ps, and its clock arrivals at global routing stayed within 31 ps of
+that estimate. It has not been routed.
 
 After balancing, each scan chain is reordered so that neighbouring flops share a
 leaf clock net. A chain keeps its flops, its clock and its first and last flop, so

@@ -168,8 +168,10 @@ proc cluster {loads size diameter} {
 # Build one net's tree from the leaves up
 # Leaf buffers each drive one cluster of sinks; branch buffers each drive one
 # cluster of the level below, until the net's driver has few enough loads,
-# however far apart they are.
-proc build_tree {net level} {
+# however far apart they are, or the tree has most levels. A gate's clock pin
+# loads its driver four times as much as a flop's, so leaf clusters hold
+# gates or flops, at most CTS_GATE_FANOUT gates.
+proc build_tree {net level {most 99}} {
   set size $::env(CTS_${level}_FANOUT)
   set diameter [expr {$::env(CTS_${level}_DIAMETER_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set master $::env(CTS_${level}_BUFFER)
@@ -182,8 +184,25 @@ proc build_tree {net level} {
       lappend loads [list $iterm $x $y]
     }
     set clusters [cluster $loads $size $diameter]
-    if {[llength $clusters] == 1 || ($levels > 0 && [llength $loads] <= $size)} {
+    if {[llength $clusters] == 1 || ($levels > 0 && [llength $loads] <= $size) || $levels >= $most} {
       break
+    }
+    if {$levels == 0 && $level eq "LEAF"} {
+      set gates {}
+      set others {}
+      foreach load $loads {
+        if {[is_clock_gate [[lindex $load 0] getInst]]} {
+          lappend gates $load
+        } else {
+          lappend others $load
+        }
+      }
+      set clusters {}
+      foreach group [list $gates $others] group_size [list $::env(CTS_GATE_FANOUT) $size] {
+        if {[llength $group] > 0} {
+          set clusters [concat $clusters [cluster $group $group_size $diameter]]
+        }
+      }
     }
     incr levels
     foreach group $clusters {
@@ -287,23 +306,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $clones clock gate clones"
 
-# Build each unit's tree below its root gate
+# Build the leaf level below each root gate
+# The root gate's clones then drive the leaf buffers themselves, with no
+# branch buffers between, so the unit's clock crosses the die on the tree
+# above the gates.
 set total 0
 foreach inst $root_gates {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     continue
   }
-  lassign [build_tree $net LEAF] buffers levels
+  lassign [build_tree $net LEAF 1] buffers levels
   incr total $buffers
 }
 puts "cts: $total buffers below the [llength $root_gates] root gates"
 
-# Clone each root gate at the branch points of its tree
-# A unit's branches can span most of the die (the intake entries follow the
+# Clone each root gate over its leaf buffers
+# A unit's leaves can span most of the die (the intake entries follow the
 # intake_data pins along two edges), and one gate in their middle then drives
-# over 90 fF of wire, slowly and late. Each clone takes the branches within
-# CTS_ROOT_GATE_DIAMETER_UM, so gating still stops whole branches.
+# over 90 fF of wire, slowly and late. Each clone takes at most
+# CTS_ROOT_GATE_FANOUT leaf buffers within CTS_ROOT_GATE_DIAMETER_UM, so gating
+# still stops whole branches.
 set root_clones 0
 foreach inst $root_gates {
   incr root_clones [split_gate $inst $::env(CTS_ROOT_GATE_FANOUT) $::env(CTS_ROOT_GATE_DIAMETER_UM)]
@@ -311,8 +334,10 @@ foreach inst $root_gates {
 puts "cts: $root_clones root gate clones"
 
 # Build the trees above the gates
+# The first level drives clusters of root gates, which lie further apart
+# than leaves do.
 foreach net [dict values $root_nets] {
-  lassign [build_tree $net LEAF] buffers levels
+  lassign [build_tree $net TOP] buffers levels
   incr total $buffers
   puts "cts: [$net getName] [llength [clock_loads $net]] branches, $levels levels, $buffers buffers"
 }
@@ -348,12 +373,14 @@ foreach inst [$block getInsts] {
     set drive [expr {$count <= 2 ? "x2" : $count <= 4 ? "x4" : "x8DC"}]
   } elseif {$count <= 3 && $span <= 10} {
     set drive x1
-  } elseif {$count <= 8 && $span <= 20} {
+  } elseif {$count <= 6 && $span <= 15} {
     set drive x2
-  } elseif {$count <= 16 && $span <= 30} {
+  } elseif {$count <= 10 && $span <= 25} {
     set drive x3
-  } else {
+  } elseif {$count <= 14 && $span <= 30} {
     set drive x4
+  } else {
+    set drive x5
   }
   replace_cell [$inst getName] ICG${drive}_ASAP7_75t_$::env(CTS_GATE_FLAVOR)
 }
@@ -388,7 +415,43 @@ proc latest {net} {
 }
 
 # Delay the given loads of a net by a number of delay buffers
+# The loads share the chain, and its last step is split so that no delay
+# buffer drives more than CTS_DELAY_FANOUT flops or one gate. A BUFx2 that
+# drives a whole leaf cluster is twice as slow as the step that balancing
+# counts on, and every such branch then ends up later than the target. The
+# clock pin of a DC gate or a macro is as large as four flops' together, so
+# its last delay buffer is CTS_DELAY_GATE_BUFFER, and tree buffers share one
+# CTS_DELAY_TREE_BUFFER.
+proc load_points {loads} {
+  set points {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getBBox]] x y
+    lappend points [list $iterm $x $y]
+  }
+  return $points
+}
+
 proc add_delay {net loads steps} {
+  set diameter [expr {$::env(CTS_LEAF_DIAMETER_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set flops {}
+  set groups {}
+  set trees {}
+  foreach load [load_points $loads] {
+    set inst [[lindex $load 0] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      lappend groups [list $load]
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      lappend trees $load
+    } else {
+      lappend flops $load
+    }
+  }
+  if {[llength $trees] > 0} {
+    lappend groups $trees
+  }
+  if {[llength $flops] > 0} {
+    set groups [concat $groups [cluster $flops $::env(CTS_DELAY_FANOUT) $diameter]]
+  }
   set x 0
   set y 0
   foreach iterm $loads {
@@ -396,10 +459,29 @@ proc add_delay {net loads steps} {
     set x [expr {$x + $load_x / [llength $loads]}]
     set y [expr {$y + $load_y / [llength $loads]}]
   }
-  for {set step 0} {$step < $steps} {incr step} {
+  for {set step 1} {$step < $steps} {incr step} {
     set net [driven_net [insert_clock_buffer $net $::env(CTS_DELAY_BUFFER) $x $y clkdelay $loads]]
   }
-  incr ::delay_buffers $steps
+  foreach group $groups {
+    set iterms {}
+    set group_x 0
+    set group_y 0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      lappend iterms $iterm
+      set group_x [expr {$group_x + $load_x / [llength $group]}]
+      set group_y [expr {$group_y + $load_y / [llength $group]}]
+    }
+    set master $::env(CTS_DELAY_BUFFER)
+    set first [[lindex $iterms 0] getInst]
+    if {[string match clkbuf_* [$first getName]]} {
+      set master $::env(CTS_DELAY_TREE_BUFFER)
+    } elseif {[string match ICG*DC* [[$first getMaster] getName]] || [[$first getMaster] isBlock]} {
+      set master $::env(CTS_DELAY_GATE_BUFFER)
+    }
+    insert_clock_buffer $net $master $group_x $group_y clkdelay $iterms
+  }
+  incr ::delay_buffers [expr {$steps - 1 + [llength $groups]}]
 }
 
 # Count the delay buffers that a branch needs
@@ -434,11 +516,32 @@ proc delay_estimate {steps chained} {
 # slack is ample. The macros' long clock-to-output keeps hold on their outputs.
 # Sign-off holds registers on port paths within 62.5 ps (5% of the period) of
 # the mean clock arrival, so the port registers move less than that.
-proc early_ps {inst} {
-  foreach iterm [clock_loads [driven_net $inst]] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return $::env(CTS_EARLY_PS)
+proc drives_macro {net} {
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      return 1
     }
+    if {[string match clkdelay_* [$load getName]] && [drives_macro [driven_net $load]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_tree {net} {
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    if {[string match clkbuf_* [$load getName]] || [[$load getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc early_ps {inst} {
+  if {[drives_macro [driven_net $inst]]} {
+    return $::env(CTS_EARLY_PS)
   }
   foreach pattern $::env(CTS_EARLY_GATES) {
     if {[string match $pattern [$inst getName]]} {
@@ -454,9 +557,9 @@ proc early_ps {inst} {
 # delay at their inputs, since a small buffer in front of a large one slows
 # its edge as well, and the added delay then overshoots. Flops below a gate
 # share the gate's delay, since they differ from each other by their wires
-# only; early flops on a tree buffer's net share one delay chain for each
+# only; early gates and flops on one net share one delay chain for each
 # number of steps. Early gates are balanced to CTS_EARLY_PS before the rest.
-proc balance {net target shift rounding} {
+proc balance {net target shift rounding {above 1}} {
   set driver_master ""
   set chained 0
   foreach iterm [$net getITerms] {
@@ -466,6 +569,7 @@ proc balance {net target shift rounding} {
     }
   }
   set early {}
+  set below {}
   foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -485,20 +589,48 @@ proc balance {net target shift rounding} {
     }
     set child_target $target
     set steps 0
+    set gate_chained $chained
     if {[string match ICG* $master]} {
       set early_by [early_ps $inst]
       if {$early_by > 0} {
         set child_target [expr {min($target, $::clock_target - $early_by)}]
       }
-      set steps [delay_steps [expr {$child_target - [latest $child] - $shift}] $chained $rounding]
+      set gated_loads [clock_loads $child]
+      if {$above && [llength $gated_loads] > 0} {
+        set gate_chained [string match clkdelay_* [[[lindex $gated_loads 0] getInst] getName]]
+      }
+      set steps [delay_steps [expr {$child_target - [latest $child] - $shift}] $gate_chained $rounding]
     }
-    if {$steps > 0} {
-      add_delay $net [list $iterm] $steps
+    if {$steps > 0 && $above && ($steps > 1 || $gate_chained || ![drives_tree $child])} {
+      lappend below [list $inst $steps]
+    } elseif {$steps > 0} {
+      dict lappend early $steps $iterm
     }
-    balance $child $child_target [expr {$shift + [delay_estimate $steps $chained]}] $rounding
+    balance $child $child_target [expr {$shift + [delay_estimate $steps $gate_chained]}] $rounding \
+      [expr {$above && ![string match ICG* $master]}]
   }
   dict for {steps loads} $early {
     add_delay $net $loads $steps
+  }
+
+  # Delay the root gates on their gated side
+  # Delay buffers in front of a root gate run while its unit sleeps, so they
+  # go behind the gate instead, which then drives one buffer and shrinks. A
+  # gate that drove tree buffers or a macro now drives a delay buffer that
+  # takes its load, and the small gate and that buffer together add about one
+  # step, so the chain is a step shorter, and a gate that needs one step keeps
+  # it in front.
+  foreach item $below {
+    lassign $item inst steps
+    set child [driven_net $inst]
+    set loads [clock_loads $child]
+    if {[drives_tree $child] && ![string match clkdelay_* [[[lindex $loads 0] getInst] getName]]} {
+      incr steps -1
+    }
+    add_delay $child $loads $steps
+    if {[llength [clock_loads $child]] == 1 && [string match *DC* [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] ICGx2_ASAP7_75t_$::env(CTS_GATE_FLAVOR)
+    }
   }
 }
 
@@ -510,7 +642,7 @@ proc measure_delays {} {
   set last {}
   set middle {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkdelay_* [$inst getName]]} {
+    if {![string match clkdelay_* [$inst getName]] || [[$inst getMaster] getName] ne $::env(CTS_DELAY_BUFFER)} {
       continue
     }
     set net [driven_net $inst]

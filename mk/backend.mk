@@ -12,10 +12,16 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The root buffer sits at the pin and drives a trunk with a buffer every
 # CTS_TRUNK_STEP_UM to the middle of the sinks. Each clock gate is split into
 # clones that drive at most CTS_LEAF_FANOUT flops or CTS_GATE_FANOUT gates
-# within CTS_LEAF_DIAMETER_UM. Leaf buffers drive clusters of gates, branch
-# buffers clusters of leaf buffers, and early branches get delay buffers.
-# Each root gate is then cloned at the branch points of its tree, one clone
-# for at most CTS_ROOT_GATE_FANOUT branches within CTS_ROOT_GATE_DIAMETER_UM.
+# within CTS_LEAF_DIAMETER_UM. Below each root gate one level of leaf buffers
+# drives those clones and flops, and each root gate is then cloned over its
+# leaf buffers, one clone for at most CTS_ROOT_GATE_FANOUT of them within
+# CTS_ROOT_GATE_DIAMETER_UM. Above the gates, CTS_TOP_BUFFER drives at most
+# CTS_TOP_FANOUT root gates within CTS_TOP_DIAMETER_UM, and branch buffers at
+# most CTS_BRANCH_FANOUT of the level below within CTS_BRANCH_DIAMETER_UM.
+# Early branches get delay buffers. Loads with the same delay share a chain,
+# whose last buffers each drive at most CTS_DELAY_FANOUT flops, one gate or
+# macro (CTS_DELAY_GATE_BUFFER for a DC gate or a macro), or a gate's leaf
+# buffers (CTS_DELAY_TREE_BUFFER); a root gate gets its delay behind it.
 # Macro gates are balanced CTS_EARLY_PS early to save hold buffers at the
 # macros' inputs, and the CTS_EARLY_GATES, whose registers take port inputs,
 # CTS_PORT_EARLY_PS early, inside sign-off's window of 62.5 ps around the mean
@@ -31,19 +37,25 @@ export CTS_LEAF_FANOUT ?= 20
 export CTS_LEAF_DIAMETER_UM ?= 20
 export CTS_GATE_FANOUT ?= 8
 export CTS_BRANCH_BUFFER ?= BUFx16f_ASAP7_75t_SL
-export CTS_BRANCH_FANOUT ?= 10
-export CTS_BRANCH_DIAMETER_UM ?= 100
+export CTS_BRANCH_FANOUT ?= 5
+export CTS_BRANCH_DIAMETER_UM ?= 80
 export CTS_GATE_FLAVOR ?= SL
 export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_SL
 export CTS_DELAY_STEP_PS ?= 25
+export CTS_DELAY_FANOUT ?= 4
+export CTS_DELAY_GATE_BUFFER ?= BUFx4f_ASAP7_75t_SL
+export CTS_DELAY_TREE_BUFFER ?= BUFx16f_ASAP7_75t_SL
 export CTS_DELAY_ROUNDING ?= 0.3
 export CTS_BALANCE_ROUNDS ?= 3
 export CTS_SCAN_LATENCY_PENALTY_UM ?= 3
 export CTS_EARLY_GATES ?= u_tex_pipe.u_stage1.u_clock_gate.* u_intake.u_entry0_gate.* u_intake.u_entry1_gate.*
 export CTS_EARLY_PS ?= 70
-export CTS_PORT_EARLY_PS ?= 30
-export CTS_ROOT_GATE_FANOUT ?= 4
-export CTS_ROOT_GATE_DIAMETER_UM ?= 50
+export CTS_PORT_EARLY_PS ?= 20
+export CTS_ROOT_GATE_FANOUT ?= 10
+export CTS_ROOT_GATE_DIAMETER_UM ?= 40
+export CTS_TOP_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_TOP_FANOUT ?= 8
+export CTS_TOP_DIAMETER_UM ?= 40
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
