@@ -107,3 +107,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,748 (52.8%)
      - :doc:`r10_clock_detours_eco`
+   * - R10b
+     - R10's routed database with the ECO of via-resistance extraction, sign-off
+     - +3.8 (extracted, sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0 router markers
+     - 21,750 (52.8%)
+     - :doc:`r10_clock_detours_eco`

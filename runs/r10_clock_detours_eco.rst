@@ -179,6 +179,63 @@ Synthesis 197 s, floorplan 21, grid 103, scan swap 3, global placement 364, scan
 stitch 5, detailed placement 174, tree 614, global route 558, detailed route 5,033,
 ECO 2,272 s.
 
+Second ECO with via resistance (R10b)
+-------------------------------------
+
+The ECO of commit ``88bb8a6`` ran again on this run's routed database, in a scratch
+copy of the checkout at that commit, and its products (ECO, finishing, GDS and views,
+whose stage inputs equal the checkout's) were copied into the checkout's build
+folder. With the vias at the platform's resistance the ECO found more slew misses:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 56 slew violations.
+   [INFO RSZ-0038] Inserted 70 buffers in 56 nets.
+   [INFO RSZ-0046] Found 218 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 220 hold buffers.
+   eco: 290 new cells, 4 resized or moved, 573 nets to route again
+
+Its router's markers went 3,352, 449, 282, 35, 28, 28 and 0, and it read setup
++3.8 ps and hold +8.5 ps on its own extraction. ``signoff run -j 10 --record``
+followed in the checkout:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1192 s
+           fail slew/func/SS: 10 pins over; worst _112934_/A2 0.3326 ns (at most 0.32), _105831_/A3 0.3322 ns (at most 0.32)
+           fail slew/shift/SS: 10 pins over; worst _112934_/A2 0.3326 ns (at most 0.32), _105831_/A3 0.3322 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 1195 s
+   PASS  ir           2 of 2 items passed, 1494 s
+   PASS  clocks       16 of 16 items passed, 2731 s
+   PASS  routing      6 of 6 items passed, 3304 s
+   SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The NOR2 net of R10 is repaired, but 10 pins stay over the slew limit at SS, worst
+0.333 ns against 0.32 ns, on two nets of placement's buffers. On ``net12776`` a
+``BUFx5`` drives 38 loads over 35 by 30 um: the edge leaves the driver at 0.133 ns
+and reaches the loads 35 um away at 0.333 ns, through the wire's resistance. The
+ECO's ``repair_design`` left that net, although its far loads read over the limit
+in the ECO's own extraction after the repair. Buffering the far loads
+of such nets ahead of ``repair_design`` was tried in a session on this database; a
+first script found the nets but stopped on a net name that it could not look up in
+the database, and it is not part of the flow.
+
+Every other group passes, and all but ``electrical``, ``record`` (which writes
+``runs/signoff.csv`` on a recording run) and the groups with nothing to judge were
+judged. Setup is +3.8 ps at SS and hold +8.4 ps at SS, +9.1 ps at TT and +6.4 ps at
+FF, on the same paths as in R10. Port registers lie within 42.2 ps of the mean
+arrival, clock slew is 57.1 ps at TT, VSS drops 1.910%, and the router left no
+marker. Sign-off's figures: 82,753 placed cells, 11,939 um2 of cells (52.8%),
+1,061,741 um of signal wire, 51.77 mW.
+
+The project's checks on this database (``make targets scan-shift clock-report
+power-ratios check-floorplan`` one by one, and ``checks/four_state.sh``): targets,
+scan shift, the floorplan check and the four-state check pass; the clock report
+gives 75.1 ps of skew and 400.9 ps of insertion at SS (53.5 and 317.7 ps at TT,
+50.8 and 284.1 ps at FF, now with the vias' resistance); the load power ratios are
+11.6% idle, 41.3% quarter load for the standard cells and 36.1% with the macros.
+``make route-image`` drew ``doc/images/routed.png`` from this database.
+
 Rebuild
 -------
 
@@ -224,4 +281,4 @@ three buffer levels. A delay buffer that drove a whole leaf cluster took 43.6 ps
 where balancing counted 20 to 22 ps. Global routing of the second tree (this run's
 layer adjustments, a script of the run) read its latest register at 413.9 ps against
 470.6 ps for this run's tree, and hold at FF +10.9 ps before repair against +0.4 ps.
-That tree is not routed yet.
+That tree is the flow's since commit ``30bae94`` and is not routed yet.

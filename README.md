@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R09: the four state banks in the north
+The picture shows the routed design of run R10b: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -18,71 +18,72 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off run is R10's: the flow of
-commit `2642ee9` from synthesis to GDS in this checkout, the hold ECO included, and
-`signoff run -j 10 --record signoff/sutlej_hbu.toml`. Sign-off's verdict:
+The design is **not signed off**. The latest sign-off run is R10b: run R10 took the
+flow of commit `2642ee9` from synthesis to routing in this checkout, and the ECO,
+finishing, GDS and views of commit `88bb8a6` followed on its routed database. Then
+`signoff run -j 10 --record signoff/sutlej_hbu.toml` gave:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 25 passed; failed: routing, slack, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-- **slack**, **routing** and **record** pass and fail only on their pending rows,
-  which are now removed. Setup is +4.3 ps at SS and hold +5.9 ps at FF in both
-  modes; the router left no marker (4 um between the candidate banks); and
-  `runs/signoff.csv` holds this run's figures.
-- **electrical** (open): 13 pins over the slew limit at SS (worst 0.402 ns against
-  0.32 ns) on three nets that the ECO had seen within it. The flow's extractions
-  counted vias at 0 ohm, because the technology LEF gives them no resistance, while
-  sign-off gives each cut layer the platform's figure. Commit `88bb8a6` gives every
-  extraction of the flow the same via resistance; its ECO has not been signed off.
-  Capacitance passes.
-- **Hold ECO.** It keeps every net's guides now; on R10 it added 220 hold buffers and
-  45 slew buffers and routed them to no marker in 38 minutes.
+- **electrical** fails on 10 pins over the slew limit at SS (worst 0.333 ns against
+  0.32 ns), at the far loads of two nets of placement's `BUFx5` buffers. The edge
+  leaves the driver at 0.133 ns and slows along 35 um of wire; the ECO's
+  `repair_design` leaves such nets. Capacitance passes.
+- Every other group passes: setup +3.8 ps at SS and hold +6.4 ps at FF in both
+  modes, no router marker, VSS drop 1.910%, port registers within 42.2 ps of the mean
+  clock arrival, DRC, LVS, equivalence, crossings, the bench on the final netlist,
+  coverage and mutants. `runs/signoff.csv` holds this run's figures.
+- R10's own sign-off (its ECO extracted vias at 0 ohm) had 13 slew pins, worst
+  0.402 ns. Commit `88bb8a6` gives the flow's extractions the via resistance that
+  sign-off uses.
+- **Hold ECO.** It keeps every net's guides now; it added 220 hold buffers and 70
+  slew buffers and routed them to no marker in about 40 minutes.
 - **Global routing.** At the old layer adjustments its overflow passes detoured the
   clock branch nets and clocked the intake entry registers up to 157 ps late (hold
-  -155 ps at FF). Commit `2642ee9` keeps less of M4 to M7 free, and the run
-  continued from there.
-- **Clean checkout.** R10 rebuilt every stage from the committed files in a checkout
-  whose build folder was empty, stage by stage; no single `make signoff` from a fresh
-  clone has reached sign-off's verdict yet.
+  -155 ps at FF). Commit `2642ee9` keeps less of M4 to M7 free.
+- **Clock tree.** Commit `30bae94` changes the tree (skew 40.3 ps and insertion 357.0
+  ps at SS on placement estimates, against 66.3 and 410.9 ps); the figures below
+  come from the earlier tree, and the new one has not been routed.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +4.3 ps at SS (`func` and `shift`) | R10 `signoff` |
-| hold, every mode and corner | no negative slack | +9.4 ps at SS and TT, +5.9 ps at FF | R10 `signoff` |
-| slew and capacitance | within the Liberty limits | slew: 13 pins over at SS, worst 0.402 ns against 0.32 ns; capacitance passes | R10 `signoff`, open |
+| setup, every mode and corner | no negative slack | +3.8 ps at SS (`func` and `shift`) | R10b `signoff` |
+| hold, every mode and corner | no negative slack | +8.4 ps at SS, +9.1 at TT, +6.4 at FF | R10b `signoff` |
+| slew and capacitance | within the Liberty limits | slew: 10 pins over at SS, worst 0.333 ns against 0.32 ns; capacitance passes | R10b `signoff`, open |
 | global routing overflow | none | 0 (31.6% of the derated tracks used) | R10 |
-| utilization | 52% | 52.8% routed (die 207.36 um square) | R10 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R10 `make targets` |
-| SLVT share | at most 25% of cells | 11.4% | R10 `make targets` |
-| clock skew at the flops | 40 ps | 75.2 ps SS, 53.6 TT, 50.8 FF (extracted wires) | R10 `make clock-report`, open |
-| clock insertion | 350 ps | 400.9 ps SS, 317.7 TT, 284.1 FF (extracted wires) | R10 `make clock-report`, open at SS |
-| port registers against the mean clock arrival | within 62.5 ps | 42.2 ps SS, 29.0 TT, 29.8 FF | R10 `signoff` |
-| clock slew | at most 60 ps | 57.1 ps at TT | R10 `signoff` |
-| placed cells | about 50,000 | 82,728 standard cells without fillers, tree, hold and ECO buffers included | R10 `signoff`, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R10 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 11.6% (extracted wires, TT) | R10 `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.3%, which the project also judges | R10 `make power-ratios`, open for the standard cells |
-| static IR drop | at most 2.4% at full load | VSS 1.910%, VDD 1.645% | R10 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R10 `signoff` |
+| utilization | 52% | 52.8% routed (die 207.36 um square) | R10b `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R10b `make targets` |
+| SLVT share | at most 25% of cells | 11.4% | R10b `make targets` |
+| clock skew at the flops | 40 ps | 75.1 ps SS, 53.5 TT, 50.8 FF (extracted wires) | R10b `make clock-report`, open |
+| clock insertion | 350 ps | 400.9 ps SS, 317.7 TT, 284.1 FF (extracted wires) | R10b `make clock-report`, open at SS |
+| port registers against the mean clock arrival | within 62.5 ps | 42.2 ps at SS | R10b `signoff` |
+| clock slew | at most 60 ps | 57.1 ps at TT | R10b `signoff` |
+| placed cells | about 50,000 | 82,753 standard cells without fillers, tree, hold and ECO buffers included | R10b `signoff`, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R10b `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 11.6% (extracted wires, TT) | R10b `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.3%, which the project also judges | R10b `make power-ratios`, open for the standard cells |
+| static IR drop | at most 2.4% at full load | VSS 1.910%, VDD 1.645% | R10b `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R10b `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R10 `signoff`). Both protocol models pass
+of lines and branches, and mutants pass (R10b `signoff`). Both protocol models pass
 (`make model`).
 
-The worst path of each mode and corner in sign-off (R10):
+The worst path of each mode and corner in sign-off (R10b):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +4.3 | `u_intake.pipe_busy_reg` to `u_intake.offer_slot[3]_reg` | +9.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `func` | TT | +170.7 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +9.6 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `func` | FF | +247.7 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +5.9 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
-| `shift` | SS | +1,044.7 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | +9.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `shift` | TT | +1,111.2 | the same | +9.6 | the same |
-| `shift` | FF | +1,149.0 | the same | +5.9 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
+| `func` | SS | +3.8 | `u_intake.pipe_busy_reg` to `u_intake.offer_slot[3]_reg` | +8.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `func` | TT | +170.1 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +9.1 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `func` | FF | +247.9 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +6.4 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
+| `shift` | SS | +1,044.7 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | +8.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
+| `shift` | TT | +1,111.2 | the same | +9.1 | the same |
+| `shift` | FF | +1,149.0 | the same | +6.4 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
 
 ### RTL freeze
 
@@ -142,24 +143,25 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Slew at SS.** 13 pins on three nets over the limit in R10 (worst 0.402 ns
-  against 0.32 ns), because the flow extracted vias at 0 ohm. Commit `88bb8a6` gives
-  the flow's extractions the platform's via resistance and makes the ECO repair slew
-  5% inside the limit; that ECO (56 slew violations found, 70 buffers, 220 hold
-  buffers, no marker) has not been signed off.
-- **Clock skew and insertion.** 75.2 ps and 400.9 ps at SS on extracted wires (R10),
+- **Slew at SS.** 10 pins over the limit at the far loads of two long nets of
+  placement's `BUFx5` buffers (R10b, worst 0.333 ns against 0.32 ns; R10 13 pins,
+  0.402 ns, before the vias had their resistance in the flow's extraction). The
+  ECO's `repair_design` leaves nets whose driver's edge is fast and whose far loads'
+  is slow; those loads need a buffer of their own ahead of it. A script that does
+  this found the nets in a trial session on R10's database but is not in the flow.
+- **Clock skew and insertion.** 75.1 ps and 400.9 ps at SS on extracted wires (R10b),
   against the plan's 40 ps and 350 ps (R09: 88.4 and 439.2 ps); TT and FF insertion
   pass. Part of the skew is deliberate: the port gates are balanced 30 ps early and
   the macro gates 70 ps early, which the plan's skew target does not allow for.
-  Sign-off's own clock checks pass. A tree with one leaf level below each root gate,
-  shared delay chains and port gates 20 ps early gave 40.3 ps and 357.0 ps on
-  placement estimates, where R10's tree gave 66.3 and 410.9 ps, and held up at global
-  routing; it has not been routed (run R10's record).
+  Sign-off's own clock checks pass. The tree of commit `30bae94` (one leaf level
+  below each root gate, shared delay chains, port gates 20 ps early) gave 40.3 ps
+  and 357.0 ps on placement estimates, where R10's tree gave 66.3 and 410.9 ps, and
+  held up at global routing; it has not been routed (run R10's record).
 - **Quarter-load power of the standard cells.** 41.3% of their full-load power
   against 40% (R10; R09 41.2%). The specification's ratio, which counts the macros,
   passes at 36.1%, and idle passes at 11.6%. The root gate clones hang on the root
   tree, whose buffers run whenever the clock does.
-- **Size.** The design has 82,728 standard cells without fillers at sign-off (R10),
+- **Size.** The design has 82,753 standard cells without fillers at sign-off (R10b),
   tree, hold and ECO buffers included, against the planned 50,000, with `NUM_BINS`
   already at 32, the low end of its range. The return unit alone synthesizes to about
   38,000 cells. Run R01 has the cause and a proposal (retired lanes fanned out one a
@@ -175,8 +177,8 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   logic) differs from the design only with `scan_en` at 1, which functional mode
   never has. The draw over all modules sits exactly at its bar.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. R10's sign-off judged all 2,895 of them, the ECO's 220 included,
-  with no slew or capacitance miss on them.
+  from synthesis. Sign-off (R10, R10b) judged all 2,895 of them, the ECO's 220
+  included, with no slew or capacitance miss on them.
 - **CI time.** Clean-clone runs of `.ci/run` took 23 minutes (commit `a6a589a`),
   35 minutes (`0f939c2`, two routing runs on the machine) and 32 minutes (`27bba9f`,
   an ECO on the machine), all 6 passed and 0 failed, against an aim of 20.
