@@ -145,8 +145,14 @@ technology LEF gives vias none. Without it the extractor counted every via at 0
 ohm, and in R10 sign-off found 13 pins over the slew limit at SS (worst 0.402 ns
 against 0.32 ns) on three nets that the ECO had seen within it.
 
-``flow/eco.tcl`` reads the saved database and the parasitics, repairs slew (5%
-inside the limit),
+``flow/eco.tcl`` reads the saved database and the parasitics. It first buffers the
+far loads of long nets whose driver's edge is fast: ``repair_design`` leaves such
+nets, and in R10b ten loads of two ``BUFx5`` nets of placement saw 0.333 ns against
+the limit of 0.32 ns at SS, where the edge left the driver at 0.133 ns. Every load
+over 95% of the limit on a net whose driver is under half of it is buffered, at
+most 16 loads to a ``BUFx4f`` (``ECO_SLEW_FANOUT``), cut along the longer side of
+their box, with the other loads within 10 um (``ECO_SLEW_RADIUS_UM``). The ECO then
+repairs slew (5% inside the limit),
 capacitance and fanout (with the scan enable nets freed from their case analysis),
 repairs setup, which extracted wires can read a few ps worse than global routing
 did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other

@@ -9,6 +9,14 @@ source [file dirname [info script]]/load.tcl
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
 
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Time with extracted wires
 foreach corner $corners {
   read_spef -corner $corner $eco_dir/route.spef
@@ -24,6 +32,88 @@ foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Buffer the far loads of nets with a fast driver
+# repair_design leaves a net whose driver's edge is fast, although on a long net
+# the wire can slow the edge at the far loads past the limit (R10b: 0.133 ns out
+# of a BUFx5, 0.333 ns at loads 35 um away, against 0.32 ns at SS). So before
+# that repair, while every net still has its extracted wires, each load over 95%
+# of the limit on a net whose driver is under half of it is buffered, with the
+# loads of that net within ECO_SLEW_RADIUS_UM of the slow loads' middle.
+set slew_limit $::env(ECO_SLEW_LIMIT_PS)
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators -digits 1
+set slew_report [utl::teeStringEnd]
+set_max_transition $slew_limit [current_design]
+set slow_loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver slew_max] > 0.5 * $slew_limit} {
+    continue
+  }
+  dict lappend slow_loads [get_full_name $driver] [sta::sta_to_db_pin $pin]
+}
+set radius [expr {$::env(ECO_SLEW_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
+set fanout $::env(ECO_SLEW_FANOUT)
+set split_nets 0
+set buffers 0
+dict for {driver_name iterms} $slow_loads {
+
+  # Cut the slow loads into groups along the longer side of their box
+  set points {}
+  foreach iterm $iterms {
+    lassign [centre [$iterm getBBox]] load_x load_y
+    lappend points [list $iterm $load_x $load_y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set count [expr {([llength $points] + $fanout - 1) / $fanout}]
+  set size [expr {([llength $points] + $count - 1) / $count}]
+  set taken $iterms
+  incr split_nets
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    set loads {}
+    foreach point $group {
+      lassign $point iterm load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+      lappend loads $iterm
+    }
+
+    # Take the near loads that are not slow along
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [lsearch -exact $taken $iterm] >= 0} {
+        continue
+      }
+      lassign [centre [$iterm getBBox]] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) <= $radius} {
+        lappend loads $iterm
+        lappend taken $iterm
+      }
+    }
+    set pins [lmap iterm $loads {
+      get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+    }]
+    incr buffers
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+      -location [list [um $x] [um $y]] -buffer_name eco_slew_$buffers -net_name eco_slew_${buffers}_net
+  }
+  puts "eco: $driver_name drives [llength $iterms] slow loads, now behind $count buffers"
+}
+puts "eco: $split_nets nets with slow far loads, $buffers buffers"
 
 # Repair slew, capacitance and fanout
 # The constraints hold scan_en and test_mode at 0, which keeps repair_design off

@@ -77,6 +77,14 @@ export ROUTE_ITERATIONS ?= 64
 # its stubborn-tile passes then take 7 to 9 minutes each where markers stay, so
 # it stops after ECO_ROUTE_ITERATIONS and leaves what remains to sign-off.
 export ECO_ROUTE_ITERATIONS ?= 20
+# Before its repair, the ECO buffers the loads whose edge is within 5% of the
+# slow corner's slew limit (the Liberty's 320 ps) on nets whose driver's edge is
+# fast, at most ECO_SLEW_FANOUT of them to a buffer, with the other loads within
+# ECO_SLEW_RADIUS_UM.
+export ECO_SLEW_LIMIT_PS ?= 320
+export ECO_SLEW_RADIUS_UM ?= 10
+export ECO_SLEW_FANOUT ?= 16
+export ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 ROUTE_THREADS ?= 12
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
@@ -128,7 +136,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl constrain
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ROUTE_THREADS) $$(HOLD_ECO)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))

@@ -236,6 +236,30 @@ gives 75.1 ps of skew and 400.9 ps of insertion at SS (53.5 and 317.7 ps at TT,
 11.6% idle, 41.3% quarter load for the standard cells and 36.1% with the macros.
 ``make route-image`` drew ``doc/images/routed.png`` from this database.
 
+ECO that buffers slow far loads (R10c)
+--------------------------------------
+
+The ECO now buffers, ahead of ``repair_design``, every load over 95% of the slew
+limit on a net whose driver's edge is under half of it, at most 16 loads to a
+``BUFx4f``. It ran on R10's routed database in a scratch copy (the tree settings of
+commit ``88bb8a6``), with finishing and the GDS:
+
+.. code-block:: text
+
+   eco: place12776/Y drives 10 slow loads, now behind 1 buffers
+   eco: place13545/Y drives 34 slow loads, now behind 3 buffers
+   eco: 10 nets with slow far loads, 18 buffers
+   [INFO RSZ-0034] Found 46 slew violations.
+   [INFO RSZ-0038] Inserted 51 buffers in 46 nets.
+   [INFO RSZ-0032] Inserted 220 hold buffers.
+   eco: 289 new cells, 16 resized or moved, 603 nets to route again
+
+Its markers went 3,963, 437, 219, 9, 3, 3 and 0 (2,362 s). ``signoff run -j 10 --only
+electrical,slack --out`` on that database, which is no sign-off, passed every item
+of both groups and failed only on the pending rows of that copy: slew at SS at most
+0.309 ns against 0.32 ns, capacitance at most 15.2 fF, setup +4.8 ps at SS and hold
++6.5 ps at FF. The other groups were not run on this database.
+
 Rebuild
 -------
 

@@ -30,7 +30,10 @@ SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not app
 - **electrical** fails on 10 pins over the slew limit at SS (worst 0.333 ns against
   0.32 ns), at the far loads of two nets of placement's `BUFx5` buffers. The edge
   leaves the driver at 0.133 ns and slows along 35 um of wire; the ECO's
-  `repair_design` leaves such nets. Capacitance passes.
+  `repair_design` leaves such nets. Capacitance passes. The ECO now buffers such
+  loads first; on R10's routed database that ECO (run R10c) passed every item of
+  `electrical` and `slack` in a partial run of sign-off (`--only`, no verdict),
+  worst slew 0.309 ns at SS.
 - Every other group passes: setup +3.8 ps at SS and hold +6.4 ps at FF in both
   modes, no router marker, VSS drop 1.910%, port registers within 42.2 ps of the mean
   clock arrival, DRC, LVS, equivalence, crossings, the bench on the final netlist,
@@ -147,8 +150,9 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   placement's `BUFx5` buffers (R10b, worst 0.333 ns against 0.32 ns; R10 13 pins,
   0.402 ns, before the vias had their resistance in the flow's extraction). The
   ECO's `repair_design` leaves nets whose driver's edge is fast and whose far loads'
-  is slow; those loads need a buffer of their own ahead of it. A script that does
-  this found the nets in a trial session on R10's database but is not in the flow.
+  is slow. The ECO now buffers those loads ahead of it (18 buffers on 10 nets on
+  R10's database); `signoff run --only electrical,slack` then passed both groups
+  (R10c), but no whole sign-off has run on that ECO.
 - **Clock skew and insertion.** 75.1 ps and 400.9 ps at SS on extracted wires (R10b),
   against the plan's 40 ps and 350 ps (R09: 88.4 and 439.2 ps); TT and FF insertion
   pass. Part of the skew is deliberate: the port gates are balanced 30 ps early and
