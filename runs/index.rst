@@ -116,3 +116,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,750 (52.8%)
      - :doc:`r10_clock_detours_eco`
+   * - R10c
+     - R10's routed database with the ECO that buffers slow far loads; sign-off's electrical and slack groups only
+     - +4.8 (extracted, sign-off)
+     - 0
+     - +6.5
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`r10_clock_detours_eco`

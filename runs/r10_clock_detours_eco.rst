@@ -241,8 +241,8 @@ ECO that buffers slow far loads (R10c)
 
 The ECO now buffers, ahead of ``repair_design``, every load over 95% of the slew
 limit on a net whose driver's edge is under half of it, at most 16 loads to a
-``BUFx4f``. It ran on R10's routed database in a scratch copy (the tree settings of
-commit ``88bb8a6``), with finishing and the GDS:
+``BUFx4f``. It ran on R10's routed database in a scratch copy (the ECO of commit ``761b6f9``
+with the tree settings of commit ``88bb8a6``), with finishing and the GDS:
 
 .. code-block:: text
 

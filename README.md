@@ -30,8 +30,8 @@ SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not app
 - **electrical** fails on 10 pins over the slew limit at SS (worst 0.333 ns against
   0.32 ns), at the far loads of two nets of placement's `BUFx5` buffers. The edge
   leaves the driver at 0.133 ns and slows along 35 um of wire; the ECO's
-  `repair_design` leaves such nets. Capacitance passes. The ECO now buffers such
-  loads first; on R10's routed database that ECO (run R10c) passed every item of
+  `repair_design` leaves such nets. Capacitance passes. The ECO of commit `761b6f9`
+  buffers such loads first; on R10's routed database it (run R10c) passed every item of
   `electrical` and `slack` in a partial run of sign-off (`--only`, no verdict),
   worst slew 0.309 ns at SS.
 - Every other group passes: setup +3.8 ps at SS and hold +6.4 ps at FF in both
