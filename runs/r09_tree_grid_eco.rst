@@ -196,9 +196,9 @@ Sign-off
 
 Finishing and the GDS ran on the routed database with ``HOLD_ECO=none`` (finish
 and GDS in a scratch copy of the checkout), and ``signoff run -j 6
-signoff/sutlej_hbu.toml`` took 4,539 s. In that copy there is no ``../shared/lock``,
-so ``lock`` was not applicable there; it passes in the checkout (CI, commit
-``27bba9f``). The run was made without ``--record``.
+signoff/sutlej_hbu.toml`` took 4,539 s. That copy lacks the locked limits that
+sign-off compares the project with, so ``lock`` was not applicable there; it passes
+in the checkout (CI, commit ``27bba9f``). The run was made without ``--record``.
 
 .. code-block:: text
 
