@@ -215,10 +215,12 @@ route-image: $(BACKEND_DIR)/final.odb
 # Every check runs even after one fails, and the target fails at the end.
 SIGNOFF_CHECKS := check-floorplan clock-report targets scan-shift power-ratios
 SIGNOFF_JOBS ?= 8
+# --record writes this run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: $(BACKEND_DIR)/final.gds $(VIEW_FILES)
 	@failed=""; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/sutlej_hbu.toml || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
