@@ -158,12 +158,17 @@ repairs setup, which extracted wires can read a few ps worse than global routing
 did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other
 routed cell locked. The nets of those cells, and the nets that the detailed router
 left markers on, lose their wires, and incremental global routing gives them new
-guides. Every other net keeps its wires and its guides. If the detailed router
-stops on a pin without access point (DRT-1231) of a net that the ECO did not touch,
-that net's wires are removed as well and the router runs again; the net routes by
-the guides that it kept. In R09 the nets that kept their wires also lost their
-guides, to narrow track assignment to the changed nets; a net removed for the retry
-then had neither wires nor guides, and the third start stayed at 1,831 markers.
+guides. Every other net keeps its wires and its guides. The ECO saves this database
+(``eco/placed.odb``), and ``flow/eco_route.sh`` routes it in detail with
+``flow/eco_route.tcl``, one session a start. If the detailed router stops on a pin
+without access point (DRT-1231) of a net that the ECO did not touch, the session
+lists that net and exits, and the next session removes its wires and routes again
+from the saved database; the net routes by the guides that it kept. Five starts are
+the most. In R11 the second start ran in the session of the first and kept the
+3,044 markers of the stopped start to its end, although sign-off found none of them;
+in a new session the same ECO routed to no marker in six passes. In R09 the
+nets that kept their wires also lost their guides; a net removed for the retry then
+had neither wires nor guides, and the third start stayed at 1,831 markers.
 
 In an ECO the router's first two passes still visit the whole die, about 13 minutes
 each, and its passes over stubborn tiles then take 7 to 9 minutes each wherever
@@ -202,7 +207,9 @@ Project checks
 
 ``make signoff`` runs ``signoff run signoff/sutlej_hbu.toml`` with every group and
 then the project's own checks. Each runs even after one fails, and the target fails
-at the end. Each check has a ``-fault`` target that shows it failing on a bad input.
+at the end. ``SIGNOFF_JOBS`` sets sign-off's parallel jobs (8 by default, 10 fit in
+47 GB), and ``SIGNOFF_ARGS=--record`` makes the run write its figures into
+``runs/signoff.csv``, against which later runs' ``record`` group compares. Each check has a ``-fault`` target that shows it failing on a bad input.
 
 .. list-table::
    :header-rows: 1

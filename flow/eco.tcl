@@ -204,69 +204,8 @@ global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing of the changed nets done"
 
-# Route in detail
-# Every net keeps its guides. In run R09 the nets that kept their wires lost
-# their guides here, to keep track assignment to the changed nets; but the
-# router can stop on a pin without access point (DRT-1231) of a net that the
-# ECO did not touch, and such a net, once its wires were removed for the
-# retry, had nothing left to route by (1,831 markers that stayed). That net
-# now loses its wires, keeps its guides, and the router starts again. Each
-# start repeats pin access and the first passes, so five starts are the most.
-file delete -force $report_dir/eco_drc.rpt
-for {set start 1} {1} {incr start} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set nets {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    if {![regexp {^(.*)/([^/]+)$} $pin match inst_name term_name]} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {$nets eq {} || $start >= 5} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach net $nets {
-    puts "eco: [$net getName] has a pin without access point, its wires are routed again"
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Count the router's violations
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set channel [open $report_dir/eco_drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $channel
-}
-puts "eco: $markers violations left by the detailed router"
-
-write_db $flow_dir/eco.odb
-puts "eco: wrote $flow_dir/eco.odb"
-
-# Report timing on the new wires
-source [file dirname [info script]]/cut_resistance.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco_dir/eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/eco.spef
-}
-set stage eco
-source [file dirname [info script]]/stage_report.tcl
+# Save the placed and globally routed ECO
+# Detailed routing runs in flow/eco_route.tcl, a session of its own for each
+# start, because a start that stops leaves the router's markers behind.
+write_db $eco_dir/placed.odb
+puts "eco: wrote $eco_dir/placed.odb"

@@ -128,7 +128,7 @@ endef
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
 FINISH_INPUTS = flow/finish.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
@@ -160,7 +160,7 @@ ifeq ($(HOLD_ECO),none)
 	cp $(BACKEND_DIR)/route.odb $@
 	@echo "backend: eco skipped (HOLD_ECO=none), eco.odb is the routed database"
 else
-	$(call backend_stage,eco,$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD_ROUTE) flow/eco.tcl,$@)
+	$(call backend_stage,eco,$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD_ROUTE) flow/eco.tcl && bash flow/eco_route.sh $(OPENROAD_ROUTE),$@)
 endif
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
