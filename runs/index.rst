@@ -125,3 +125,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - not read
      - :doc:`r10_clock_detours_eco`
+   * - R11
+     - ``make signoff`` from a fresh clone: tree with one leaf level below each root gate, ECO, sign-off and the project's checks
+     - +12.7 (extracted, sign-off)
+     - 0
+     - +5.7
+     - 0 (30.9% of the derated tracks used)
+     - 0 router markers
+     - 21,740 (52.7%)
+     - :doc:`r11_one_command_signoff`

@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R10b: the four state banks in the north
+The picture shows the routed design of run R11: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -18,75 +18,76 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off run is R10b: run R10 took the
-flow of commit `2642ee9` from synthesis to routing in this checkout, and the ECO,
-finishing, GDS and views of commit `88bb8a6` followed on its routed database. Then
-`signoff run -j 10 --record signoff/sutlej_hbu.toml` gave:
+The design is **not signed off**. The latest sign-off run is R11: a fresh clone of
+commit `8e7e1c5` with an empty build folder ran
+`make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` from synthesis to sign-off and
+the project's checks in one command (the clone was brought to `09f0c9c`, a change to
+`signoff/pending` alone, before sign-off started). Sign-off gave:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL sutlej_hbu (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 ```
 
-- **electrical** fails on 10 pins over the slew limit at SS (worst 0.333 ns against
-  0.32 ns), at the far loads of two nets of placement's `BUFx5` buffers. The edge
-  leaves the driver at 0.133 ns and slows along 35 um of wire; the ECO's
-  `repair_design` leaves such nets. Capacitance passes. The ECO of commit `761b6f9`
-  buffers such loads first; on R10's routed database it (run R10c) passed every item of
-  `electrical` and `slack` in a partial run of sign-off (`--only`, no verdict),
-  worst slew 0.309 ns at SS.
-- Every other group passes: setup +3.8 ps at SS and hold +6.4 ps at FF in both
-  modes, no router marker, VSS drop 1.910%, port registers within 42.2 ps of the mean
-  clock arrival, DRC, LVS, equivalence, crossings, the bench on the final netlist,
-  coverage and mutants. `runs/signoff.csv` holds this run's figures.
-- R10's own sign-off (its ECO extracted vias at 0 ohm) had 13 slew pins, worst
-  0.402 ns. Commit `88bb8a6` gives the flow's extractions the via resistance that
-  sign-off uses.
-- **Hold ECO.** It keeps every net's guides now; it added 220 hold buffers and 70
-  slew buffers and routed them to no marker in about 40 minutes.
-- **Global routing.** At the old layer adjustments its overflow passes detoured the
-  clock branch nets and clocked the intake entry registers up to 157 ps late (hold
-  -155 ps at FF). Commit `2642ee9` keeps less of M4 to M7 free.
-- **Clock tree.** Commit `30bae94` changes the tree (skew 40.3 ps and insertion 357.0
-  ps at SS on placement estimates, against 66.3 and 410.9 ps); the figures below
-  come from the earlier tree, and the new one has not been routed.
+- **electrical** fails on 94 pins over the slew limit at SS (worst 0.459 ns against
+  0.32 ns) on six long nets. The ECO removed their wires, since one of their cells
+  was new, resized or moved, and, rerouted through a routed die, they came out 38 to
+  123 um longer. The ECO repairs slew on the wires from before it and does not read
+  them again after routing. Capacitance passes.
+- The ECO's router stopped once on a pin without access point (DRT-1231), and its
+  second start, in the same session, reported the first start's 3,044 markers to
+  the end, although sign-off found none. The ECO now routes each start in a new
+  session from a saved database; on R11's routed database (R11b) that routed to no
+  marker, with the six nets as long as before.
+- Every other group that had something to judge passes: setup +12.7 ps at SS and
+  hold +5.7 ps at FF in both modes, no router marker, VSS drop 1.826%, port
+  registers within 33.3 ps of the mean clock arrival, DRC, LVS, equivalence,
+  crossings, the bench on the final netlist, coverage and mutants. The lock had
+  nothing to compare in the clone, which lay outside the workspace with the locked
+  files; `signoff lock` passes in this checkout. `runs/signoff.csv` holds this run's
+  figures.
+- **Clock tree.** One leaf level below each root gate, with shared delay chains
+  (commit `30bae94`): 63.4 ps of skew and 360.9 ps of insertion at SS on extracted
+  wires, against 75.1 and 400.9 ps for R10b's tree. At global routing its latest
+  register was clocked at 413.9 ps against 470.6, and hold read -4.0 ps after repair
+  against -18.2.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +3.8 ps at SS (`func` and `shift`) | R10b `signoff` |
-| hold, every mode and corner | no negative slack | +8.4 ps at SS, +9.1 at TT, +6.4 at FF | R10b `signoff` |
-| slew and capacitance | within the Liberty limits | slew: 10 pins over at SS, worst 0.333 ns against 0.32 ns; capacitance passes | R10b `signoff`, open |
-| global routing overflow | none | 0 (31.6% of the derated tracks used) | R10 |
-| utilization | 52% | 52.8% routed (die 207.36 um square) | R10b `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R10b `make targets` |
-| SLVT share | at most 25% of cells | 11.4% | R10b `make targets` |
-| clock skew at the flops | 40 ps | 75.1 ps SS, 53.5 TT, 50.8 FF (extracted wires) | R10b `make clock-report`, open |
-| clock insertion | 350 ps | 400.9 ps SS, 317.7 TT, 284.1 FF (extracted wires) | R10b `make clock-report`, open at SS |
-| port registers against the mean clock arrival | within 62.5 ps | 42.2 ps at SS | R10b `signoff` |
-| clock slew | at most 60 ps | 57.1 ps at TT | R10b `signoff` |
-| placed cells | about 50,000 | 82,753 standard cells without fillers, tree, hold and ECO buffers included | R10b `signoff`, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R10b `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 11.6% (extracted wires, TT) | R10b `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.3%, which the project also judges | R10b `make power-ratios`, open for the standard cells |
-| static IR drop | at most 2.4% at full load | VSS 1.910%, VDD 1.645% | R10b `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R10b `signoff` |
+| setup, every mode and corner | no negative slack | +12.7 ps at SS (`func`) | R11 `signoff` |
+| hold, every mode and corner | no negative slack | +6.9 ps at SS, +8.6 at TT, +5.7 at FF | R11 `signoff` |
+| slew and capacitance | within the Liberty limits | slew: 94 pins over at SS, worst 0.459 ns against 0.32 ns; capacitance passes | R11 `signoff`, open |
+| global routing overflow | none | 0 (30.9% of the derated tracks used) | R11 |
+| utilization | 52% | 52.7% routed (die 207.36 um square) | R11 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R11 `make targets` |
+| SLVT share | at most 25% of cells | 11.2% | R11 `make targets` |
+| clock skew at the flops | 40 ps | 63.4 ps SS, 52.2 TT, 46.7 FF (extracted wires) | R11 `make clock-report`, open |
+| clock insertion | 350 ps | 360.9 ps SS, 290.6 TT, 254.3 FF (extracted wires) | R11 `make clock-report`, open at SS |
+| port registers against the mean clock arrival | within 62.5 ps | 33.3 ps at SS | R11 `signoff` |
+| clock slew | at most 60 ps | 45.5 ps at TT | R11 `signoff` |
+| placed cells | about 50,000 | 81,942 standard cells without fillers, tree, hold and ECO buffers included | R11 `signoff`, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R11 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 11.7% (extracted wires, TT) | R11 `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.4%, which the project also judges | R11 `make power-ratios`, open for the standard cells |
+| static IR drop | at most 2.4% at full load | VSS 1.826%, VDD 1.702% | R11 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R11 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R10b `signoff`). Both protocol models pass
+of lines and branches, and mutants pass (R11 `signoff`). Both protocol models pass
 (`make model`).
 
-The worst path of each mode and corner in sign-off (R10b):
+The worst path of each mode and corner in sign-off (R11):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +3.8 | `u_intake.pipe_busy_reg` to `u_intake.offer_slot[3]_reg` | +8.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `func` | TT | +170.1 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +9.1 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `func` | FF | +247.9 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_4/ENA` | +6.4 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
-| `shift` | SS | +1,044.7 | `u_regs.request_level_reg` to `u_regs.u_request_sync.meta_reg` | +8.4 | `scan_in[15]` to `u_resume.tags[14][3]_reg/SI` |
-| `shift` | TT | +1,111.2 | the same | +9.1 | the same |
-| `shift` | FF | +1,149.0 | the same | +6.4 | `intake_data[492]` to `u_intake.entry1[492]_reg` |
+| `func` | SS | +12.7 | `u_bist.bist_active_reg` to the enable of a root gate clone (`_132235__2/ENA`) | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
+| `func` | TT | +173.6 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_3/ENA` | +8.6 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
+| `func` | FF | +250.9 | the same | +5.7 | the same |
+| `shift` | SS | +1,047.9 | `u_regs.port_wdata[3]_reg` to `u_regs.command_wdata[3]_reg` | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
+| `shift` | TT | +1,119.3 | the same | +8.6 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
+| `shift` | FF | +1,157.3 | the same | +5.7 | the same |
 
 ### RTL freeze
 
@@ -146,43 +147,41 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Slew at SS.** 10 pins over the limit at the far loads of two long nets of
-  placement's `BUFx5` buffers (R10b, worst 0.333 ns against 0.32 ns; R10 13 pins,
-  0.402 ns, before the vias had their resistance in the flow's extraction). The
-  ECO's `repair_design` leaves nets whose driver's edge is fast and whose far loads'
-  is slow. The ECO now buffers those loads ahead of it (18 buffers on 10 nets on
-  R10's database); `signoff run --only electrical,slack` then passed both groups
-  (R10c), but no whole sign-off has run on that ECO.
-- **Clock skew and insertion.** 75.1 ps and 400.9 ps at SS on extracted wires (R10b),
-  against the plan's 40 ps and 350 ps (R09: 88.4 and 439.2 ps); TT and FF insertion
-  pass. Part of the skew is deliberate: the port gates are balanced 30 ps early and
-  the macro gates 70 ps early, which the plan's skew target does not allow for.
-  Sign-off's own clock checks pass. The tree of commit `30bae94` (one leaf level
-  below each root gate, shared delay chains, port gates 20 ps early) gave 40.3 ps
-  and 357.0 ps on placement estimates, where R10's tree gave 66.3 and 410.9 ps, and
-  held up at global routing; it has not been routed (run R10's record).
-- **Quarter-load power of the standard cells.** 41.3% of their full-load power
-  against 40% (R10; R09 41.2%). The specification's ratio, which counts the macros,
-  passes at 36.1%, and idle passes at 11.6%. The root gate clones hang on the root
-  tree, whose buffers run whenever the clock does.
-- **Size.** The design has 82,753 standard cells without fillers at sign-off (R10b),
+- **Slew.** 94 pins over the limit at SS, 60 at FF (R11, worst 0.459 ns against
+  0.32 ns), on six nets that the ECO rerouted 38 to 123 um longer than before. The
+  ECO repairs slew on the wires from before it and does not read them after
+  routing; a second round on the ECO's extracted wires, or a slew margin on the
+  nets that lose their wires, is the next step. R10b's misses at the far loads of
+  placement's buffers are gone (the ECO buffered 15 such nets in R11).
+- **Clock skew and insertion.** 63.4 ps and 360.9 ps at SS on extracted wires (R11),
+  against the plan's 40 ps and 350 ps (R10b: 75.1 and 400.9 ps); TT and FF insertion
+  pass. Part of the skew is deliberate: the port gates are balanced 20 ps early,
+  which the plan's skew target does not allow for, and the flops behind the other
+  gates span 46 ps at SS. Sign-off's own clock checks pass.
+- **Quarter-load power of the standard cells.** 41.4% of their full-load power
+  against 40% (R11; R10b 41.3%). The specification's ratio, which counts the macros,
+  passes at 36.1%, and idle passes at 11.7%. The clock tree draws 55% of its
+  full-load power at a quarter of the load, since the unit gates open for each
+  ray and stay open for some cycles.
+- **Size.** The design has 81,942 standard cells without fillers at sign-off (R11),
   tree, hold and ECO buffers included, against the planned 50,000, with `NUM_BINS`
   already at 32, the low end of its range. The return unit alone synthesizes to about
   38,000 cells. Run R01 has the cause and a proposal (retired lanes fanned out one a
   cycle) that needs its own review before it is built. The RTL is frozen as it is.
-- **`make signoff` from a clean checkout** has not reached sign-off's verdict in one
-  command. R10 rebuilt every stage from the committed files in a checkout with an
-  empty build folder, stage by stage, in about 2 h 40 min to the routed database at
-  12 routing threads, 40 minutes of ECO and 65 minutes of sign-off. A clean clone of
-  commit `de487ef` had rebuilt R09's global-route and routed databases byte for byte.
+- **One command.** `make signoff` from a fresh clone reached sign-off's verdict and
+  ran every project check (R11) in 4 h 54 min at 12 routing threads: 19 minutes to
+  placement, 23 for the tree and global routing, 85 for detailed routing, 59 for the
+  ECO, 17 for finishing, GDS and views, about 64 for sign-off and 25 for the
+  project's checks. It ends with `signoff: failed: signoff clock-report
+  power-ratios`, the misses listed here.
 - **Mutants.** 26 of 30 mutants over all modules are caught (bar 26) and 19 of 20
   in control logic (bar 14). Three survivors change only orders that the
   specification leaves free. The fourth (a BIST start held at 1 inside the hold
   logic) differs from the design only with `scan_en` at 1, which functional mode
   never has. The draw over all modules sits exactly at its bar.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. Sign-off (R10, R10b) judged all 2,895 of them, the ECO's 220
-  included, with no slew or capacitance miss on them.
+  from synthesis. Sign-off judged all of them (2,297 in R11, the ECO's 148 included),
+  with no slew or capacitance miss on them.
 - **CI time.** Clean-clone runs of `.ci/run` took 23 minutes (commit `a6a589a`),
   35 minutes (`0f939c2`, two routing runs on the machine) and 32 minutes (`27bba9f`,
   an ECO on the machine), all 6 passed and 0 failed, against an aim of 20.
