@@ -134,3 +134,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,740 (52.7%)
      - :doc:`r11_one_command_signoff`
+   * - R11b
+     - R11's routed database with the ECO that routes each start in a new session; sign-off's electrical, slack and routing groups only
+     - +12.7 (extracted, sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`r11_one_command_signoff`

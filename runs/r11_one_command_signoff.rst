@@ -217,7 +217,22 @@ same pin, and the second session routed to no marker:
 The six nets came out as long as in R11 (201.2, 234.8, 217.6, 198.1 and 205.2 um for
 the first five), so the stale markers did not cause their detours. The ECO took
 3,640 s, while sign-off and the project's checks of R11 ran on the same machine.
-Sign-off has not judged this database.
+``signoff run -j 10 --only electrical,slack,routing --out`` on that database, which
+is no sign-off, gave:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 905 s
+           fail slew/func/SS: 91 pins over; worst place10457/A 0.4452 ns (at most 0.32), place10458/A 0.4441 ns (at most 0.32)
+           fail slew/func/TT: 63 pins over; worst _115367_/A1 0.4188 ns (at most 0.32), _118602_/A1 0.4186 ns (at most 0.32)
+           fail slew/func/FF: 60 pins over; worst _115367_/A1 0.4164 ns (at most 0.32), _118602_/A1 0.4163 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 908 s
+   PASS  routing      6 of 6 items passed, 1685 s
+   SIGNOFF FAIL sutlej_hbu (not signed off): 2 passed; failed: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Setup (+12.7 ps at SS) and hold (+5.7 ps at FF) equal R11's. The slew misses stand
+as in R11, so the new session mends the ECO's report and its
+wasted passes, not the slew.
 
 Next
 ----

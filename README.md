@@ -37,7 +37,8 @@ SIGNOFF FAIL sutlej_hbu (not signed off): 26 passed; failed: electrical; not app
   second start, in the same session, reported the first start's 3,044 markers to
   the end, although sign-off found none. The ECO now routes each start in a new
   session from a saved database; on R11's routed database (R11b) that routed to no
-  marker, with the six nets as long as before.
+  marker, with the six nets as long as before, and sign-off's electrical group
+  still failed there (91 pins at SS) while slack and routing passed (partial run).
 - Every other group that had something to judge passes: setup +12.7 ps at SS and
   hold +5.7 ps at FF in both modes, no router marker, VSS drop 1.826%, port
   registers within 33.3 ps of the mean clock arrival, DRC, LVS, equivalence,
@@ -184,8 +185,8 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   with no slew or capacitance miss on them.
 - **CI time.** Clean-clone runs of `.ci/run` took 23 minutes (commit `a6a589a`),
   35 minutes (`0f939c2`, two routing runs on the machine) and 32 minutes (`27bba9f`,
-  an ECO on the machine), all 6 passed and 0 failed, against an aim of 20.
-  Placement is about 17 minutes of it.
+  an ECO on the machine), all 6 passed and 0 failed, against an aim of 20. CI on
+  commit `c6ce32e` passed in 1,583 s. Placement is about 17 minutes of it.
 - **Scan-shift check.** Each chain is traced in the netlist and held to its own
   simulated length, and two chains with swapped scan inputs fail
   (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
