@@ -1,20 +1,40 @@
 #!/bin/bash
-# ECO detailed routing, one session a start
+# ECO detailed routing, one session a start, and the slew rounds
 
-# Start again after a pin without access point
+# Route in detail, in a new session after a pin without access point
 # flow/eco_route.tcl exits with 3 once it has listed the nets of such pins.
-rm -f "$FLOW_DIR/eco/retry_nets.txt"
-for start in 1 2 3 4 5; do
-  "$@" flow/eco_route.tcl
+route() {
+  rm -f "$FLOW_DIR/eco/retry_nets.txt"
+  for start in 1 2 3 4 5; do
+    "$@" flow/eco_route.tcl
+    status=$?
+    if [ "$status" -eq 0 ]; then
+      return 0
+    fi
+    if [ "$status" -ne 3 ]; then
+      echo "eco: detailed routing stopped with status $status"
+      return "$status"
+    fi
+    echo "eco: start $start stopped on a pin without access point, routing starts again"
+  done
+  echo "eco: detailed routing failed after five starts"
+  return 1
+}
+
+# Read the routed wires again after each routing
+# flow/eco_slew.tcl exits with 4 when it has placed a further round.
+round=1
+while true; do
+  route "$@" || exit $?
+  ECO_ROUND=$round "$@" flow/eco_slew.tcl
   status=$?
   if [ "$status" -eq 0 ]; then
     exit 0
   fi
-  if [ "$status" -ne 3 ]; then
-    echo "eco: detailed routing stopped with status $status"
+  if [ "$status" -ne 4 ]; then
+    echo "eco: slew round $round stopped with status $status"
     exit "$status"
   fi
-  echo "eco: start $start stopped on a pin without access point, routing starts again"
+  echo "eco: slew round $round placed, its nets are routed"
+  round=$((round + 1))
 done
-echo "eco: detailed routing failed after five starts"
-exit 1

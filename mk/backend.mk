@@ -85,6 +85,10 @@ export ECO_SLEW_LIMIT_PS ?= 320
 export ECO_SLEW_RADIUS_UM ?= 10
 export ECO_SLEW_FANOUT ?= 16
 export ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
+# The nets that the ECO changes are routed again and can come back longer. After
+# routing, the ECO reads its extracted wires and, while a pin is over the slew
+# limit, repairs and routes again, at most ECO_SLEW_ROUNDS more times.
+export ECO_SLEW_ROUNDS ?= 2
 ROUTE_THREADS ?= 12
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
@@ -128,7 +132,7 @@ endef
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
 FINISH_INPUTS = flow/finish.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
@@ -136,7 +140,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl constrain
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ROUTE_THREADS) $$(HOLD_ECO)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))

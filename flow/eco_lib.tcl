@@ -1,0 +1,198 @@
+# Procedures of the ECO rounds
+# flow/eco.tcl (the first round, on the routed wires) and flow/eco_slew.tcl
+# (later rounds, on the wires that the ECO routed) source this file after
+# flow/load.tcl.
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Note each placed cell's status, master and location
+proc eco_note_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Pins over a share of the slew limit
+# Returns the report lines of report_check_types with the limit set to share
+# times ECO_SLEW_LIMIT_PS, and sets the limit back. The constraints hold
+# scan_en and test_mode at 0, so the caller lifts that case analysis first
+# where the scan enable nets count.
+proc eco_slew_report {share} {
+  set slew_limit $::env(ECO_SLEW_LIMIT_PS)
+  set_max_transition [expr {$share * $slew_limit}] [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set report [utl::teeStringEnd]
+  set_max_transition $slew_limit [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Buffer the far loads of nets with a fast driver
+# repair_design leaves a net whose driver's edge is fast, although on a long net
+# the wire can slow the edge at the far loads past the limit (R10b: 0.133 ns out
+# of a BUFx5, 0.333 ns at loads 35 um away, against 0.32 ns at SS). So before
+# that repair, while every net still has its extracted wires, each load over 95%
+# of the limit on a net whose driver is under half of it is buffered, with the
+# loads of that net within ECO_SLEW_RADIUS_UM of the slow loads' middle. The
+# buffers are named prefix_N. Returns the number of buffers.
+proc eco_buffer_far_loads {prefix} {
+  set block [ord::get_db_block]
+  set slew_limit $::env(ECO_SLEW_LIMIT_PS)
+  set slow_loads [dict create]
+  foreach pin_name [eco_slew_report 0.95] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver slew_max] > 0.5 * $slew_limit} {
+      continue
+    }
+    dict lappend slow_loads [get_full_name $driver] [sta::sta_to_db_pin $pin]
+  }
+  set radius [expr {$::env(ECO_SLEW_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
+  set fanout $::env(ECO_SLEW_FANOUT)
+  set split_nets 0
+  set buffers 0
+  dict for {driver_name iterms} $slow_loads {
+
+    # Cut the slow loads into groups along the longer side of their box
+    set points {}
+    foreach iterm $iterms {
+      lassign [centre [$iterm getBBox]] load_x load_y
+      lappend points [list $iterm $load_x $load_y]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set count [expr {([llength $points] + $fanout - 1) / $fanout}]
+    set size [expr {([llength $points] + $count - 1) / $count}]
+    set taken $iterms
+    incr split_nets
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+      set group [lrange $points $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      set loads {}
+      foreach point $group {
+        lassign $point iterm load_x load_y
+        set x [expr {$x + $load_x / [llength $group]}]
+        set y [expr {$y + $load_y / [llength $group]}]
+        lappend loads $iterm
+      }
+
+      # Take the near loads that are not slow along
+      foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [lsearch -exact $taken $iterm] >= 0} {
+          continue
+        }
+        lassign [centre [$iterm getBBox]] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) <= $radius} {
+          lappend loads $iterm
+          lappend taken $iterm
+        }
+      }
+      set pins [lmap iterm $loads {
+        get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+      }]
+      incr buffers
+      insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins \
+        -location [list [um $x] [um $y]] -buffer_name ${prefix}_$buffers -net_name ${prefix}_${buffers}_net
+    }
+    puts "eco: $driver_name drives [llength $iterms] slow loads, now behind $count buffers"
+  }
+  puts "eco: $split_nets nets with slow far loads, $buffers buffers"
+  return $buffers
+}
+
+# Repair slew, capacitance and fanout
+# The constraints hold scan_en and test_mode at 0, which keeps repair_design off
+# their nets, and the tree stage hangs the SE pins of its clock gate clones on
+# those nets without buffers. Slew is repaired 5% inside the limit, since the
+# nets that the ECO routes again change their wires after this repair.
+proc eco_repair_design {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Repair setup, then hold, on the routed wires
+# Extracted wires can read a few ps worse than the estimate at global routing,
+# and the hold buffers add load, so setup is repaired first. Hold is repaired
+# to hold_margin ps.
+proc eco_repair_timing {hold_margin} {
+  repair_timing -setup -repair_tns 100
+  unset_dont_use $::env(CTS_HOLD_BUFFERS)
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Place the new and resized cells and unroute their nets
+# Every other routed cell is locked while they are legalised, so that only
+# their nets lose their wires. extra_nets are further nets to route again.
+# Returns the number of nets to route again.
+proc eco_place_changed {old_insts extra_nets} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $old_insts $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set changed_nets [dict create]
+  set new_masters [dict create]
+  set new_count 0
+  set changed_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_insts $name]} {
+      lassign [dict get $old_insts $name] status master location
+      $inst setPlacementStatus $status
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        continue
+      }
+      incr changed_count
+    } else {
+      incr new_count
+      dict incr new_masters [[$inst getMaster] getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set changed_nets [$net getName] $net
+  }
+  foreach net [dict values $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $new_count new cells, $changed_count resized or moved, [dict size $changed_nets] nets to route again"
+  dict for {master count} $new_masters {
+    puts "eco: $count $master"
+  }
+  check_placement -verbose
+  global_connect
+  return [dict size $changed_nets]
+}

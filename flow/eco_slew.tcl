@@ -1,0 +1,58 @@
+# ECO slew round on the wires that the ECO routed
+# The first round (flow/eco.tcl) repairs slew on the wires of the route stage.
+# The nets that it changes lose their wires, and the router can give them
+# longer ones: in run R11 six such nets came back 38 to 123 um longer and left
+# 94 pins over the slew limit at SS. flow/eco_route.tcl has extracted the ECO's
+# wires after routing them; this session reads them and, while a pin is over
+# the limit and rounds remain, buffers far loads, repairs design rules and
+# timing again, places the changes and routes their nets globally. It exits
+# with status 4 when the placed database waits for detailed routing, and with
+# 0 when nothing is over the limit or no round remains.
+set flow_dir $::env(FLOW_DIR)
+set eco_dir $flow_dir/eco
+set round $::env(ECO_ROUND)
+read_db $flow_dir/eco.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
+set block [ord::get_db_block]
+set report_dir $flow_dir/reports
+
+# Time with the ECO's extracted wires
+foreach corner $corners {
+  read_spef -corner $corner $eco_dir/eco.spef
+}
+set_propagated_clock [all_clocks]
+
+# Count the pins over the limit, the scan enable nets among them
+unset_case_analysis [get_ports {scan_en test_mode}]
+set over [eco_slew_report 1.0]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$over eq {}} {
+  puts "eco_slew: round $round: no pin over the slew limit on the routed wires"
+  exit 0
+}
+set nets [lsort -unique [lmap pin_name $over {get_full_name [get_nets -of_objects [get_pins $pin_name]]}]]
+puts "eco_slew: round $round: [llength $over] pins over the slew limit on [llength $nets] nets: [lrange $nets 0 9]"
+if {$round > $::env(ECO_SLEW_ROUNDS)} {
+  puts "eco_slew: no round left, the pins stand for sign-off to judge"
+  exit 0
+}
+
+# Repair as the first round does, hold to no margin
+# The first round has repaired hold to HOLD_MARGIN_PS on estimates of the
+# wires it changed; here only a hold miss is repaired, so that the round
+# changes few nets.
+set old_insts [eco_note_cells]
+global_route -start_incremental
+eco_buffer_far_loads eco_slew${round}
+eco_repair_design
+eco_repair_timing 0
+if {[eco_place_changed $old_insts {}] == 0} {
+  puts "eco_slew: round $round changed no net, the pins stand for sign-off to judge"
+  exit 0
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
+write_db $eco_dir/placed.odb
+puts "eco_slew: round $round wrote $eco_dir/placed.odb"
+exit 4
