@@ -170,6 +170,24 @@ in a new session the same ECO routed to no marker in six passes. In R09 the
 nets that kept their wires also lost their guides; a net removed for the retry then
 had neither wires nor guides, and the third start stayed at 1,831 markers.
 
+The nets that the ECO changes come back from the router with new wires, which
+can be longer than the ones the repair saw. In R11 six of the 454 rerouted nets
+came back 38 to 123 um longer and left 94 pins over the slew limit at SS (worst
+0.459 ns). So after each detailed route ``flow/eco_route.tcl`` saves the database
+and extracts its wires, and ``flow/eco_slew.tcl`` reads them in a session of its
+own. If a pin is over the limit, with the scan enable nets counted, that session
+buffers far loads and repairs design rules as the first round does, repairs only
+setup and hold misses (hold to no margin, so that the round touches few nets),
+places the changes and routes their nets globally, and the next detailed route
+follows. Before that repair it also upsizes the driver of each net still over the
+limit, to the weakest cell of the same function and threshold voltage with at
+least twice the drive. ``repair_design`` judges a net by its own wire estimate, and
+a net that the router has detoured is far longer than that: on R11b's ECO database
+``net18796`` (a ``BUFx2`` with six loads) had 67.8 um of half perimeter and 209.0 um
+of wire, 0.368 ns at SS, and ``repair_design`` left it. At most ``ECO_SLEW_ROUNDS`` (2) such rounds run; pins still over the
+limit after them are left to sign-off's electrical check. On R11b's ECO database
+the first round found 92 pins on those six nets and changed 12 nets (5 new cells).
+
 In an ECO the router's first two passes still visit the whole die, about 13 minutes
 each, and its passes over stubborn tiles then take 7 to 9 minutes each wherever
 markers stay. On R07's database with 1,224 new cells the markers went 8,422, 669,

@@ -196,3 +196,52 @@ proc eco_place_changed {old_insts extra_nets} {
   global_connect
   return [dict size $changed_nets]
 }
+
+# Drive a slow net harder
+# repair_design judges a net by its own wire estimate, and a net that the router
+# has detoured is far longer than that (R11b: net18796, a BUFx2 with six loads,
+# 67.8 um of half perimeter and 209.0 um of wire, 0.368 ns at SS), so it leaves
+# the net alone. Its driver becomes the weakest cell of the same function and
+# threshold voltage with at least twice its drive, or the strongest there is.
+# Returns 1 when the driver was swapped.
+proc eco_upsize_driver {driver} {
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*?)x(\d*)(p\d+)?f?_(ASAP7_75t_.*)$} $master match function whole fraction flavor]} {
+    return 0
+  }
+  set strength [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+  set choice ""
+  set strongest ""
+  foreach cell [get_lib_cells -quiet */${function}x*_$flavor] {
+    set name [get_name $cell]
+    if {![regexp {^.*?x(\d*)(p\d+)?f?_} $name match cell_whole cell_fraction]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    set cell_strength [expr {($cell_whole eq "" ? 0 : $cell_whole) + ($cell_fraction eq "" ? 0 : "0.[string range $cell_fraction 1 end]")}]
+    if {!$usable || $cell_strength <= $strength} {
+      continue
+    }
+    if {$strongest eq "" || $cell_strength > [lindex $strongest 1]} {
+      set strongest [list $name $cell_strength]
+    }
+    if {$cell_strength >= 2 * $strength && ($choice eq "" || $cell_strength < [lindex $choice 1])} {
+      set choice [list $name $cell_strength]
+    }
+  }
+  if {$choice eq ""} {
+    set choice $strongest
+  }
+  if {$choice eq ""} {
+    return 0
+  }
+  replace_cell $inst [lindex $choice 0]
+  puts "eco: [get_full_name $inst] from $master to [lindex $choice 0]"
+  return 1
+}

@@ -2,9 +2,11 @@
 # ECO detailed routing, one session a start, and the slew rounds
 
 # Route in detail, in a new session after a pin without access point
-# flow/eco_route.tcl exits with 3 once it has listed the nets of such pins.
+# flow/eco_route.tcl exits with 3 once it has listed the nets of such pins. The
+# list stays for later rounds, because on R11's database each round's first
+# start stopped on the same pin.
+rm -f "$FLOW_DIR/eco/retry_nets.txt"
 route() {
-  rm -f "$FLOW_DIR/eco/retry_nets.txt"
   for start in 1 2 3 4 5; do
     "$@" flow/eco_route.tcl
     status=$?

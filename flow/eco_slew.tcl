@@ -46,6 +46,19 @@ if {$round > $::env(ECO_SLEW_ROUNDS)} {
 set old_insts [eco_note_cells]
 global_route -start_incremental
 eco_buffer_far_loads eco_slew${round}
+
+# Upsize the drivers of nets still over the limit
+unset_case_analysis [get_ports {scan_en test_mode}]
+set upsized 0
+foreach net_name [lsort -unique [lmap pin_name [eco_slew_report 1.0] {
+    get_full_name [get_nets -of_objects [get_pins $pin_name]]}]] {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    incr upsized [eco_upsize_driver $driver]
+  }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco_slew: round $round upsized $upsized drivers"
 eco_repair_design
 eco_repair_timing 0
 if {[eco_place_changed $old_insts {}] == 0} {
