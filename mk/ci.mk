@@ -19,16 +19,15 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci
+.PHONY: ci ci-signoff ci-place
 ci: .SHELLFLAGS := -o pipefail -c
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@touch $(CI_DIR)/verdicts
 	$(call ci_step,cases,$(MAKE) --no-print-directory cases-check)
-	$(call ci_step,signoff,signoff run $(CI_CONFIG) --only $(CI_GROUPS),$(CI_SIGNED))
-	$(call ci_step,place,$(MAKE) --no-print-directory place)
-	$(call ci_step,early,signoff run $(CI_CONFIG) --early $(CI_PLACED),$(CI_SIGNED))
+	@$(MAKE) --no-print-directory -j 2 ci-signoff ci-place
+	$(call ci_step,early,signoff run $(CI_CONFIG) --early $(CI_PLACED) --out $(CI_DIR)/early_report,$(CI_SIGNED))
 	$(call ci_step,floorplan,python3 checks/floorplan_check.py $(CI_PLACED))
 	$(call ci_step,four_state,BUILD=$(BUILD) bash checks/four_state.sh)
 	@passed=$$(grep -c ' passed$$' $(CI_DIR)/verdicts); \
@@ -36,3 +35,13 @@ ci:
 	sed 's/^/ci: /' $(CI_DIR)/verdicts; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Run the sign-off groups beside the flow to placement
+# Neither reads what the other writes, and together they take about as long as
+# the flow alone.
+ci-signoff ci-place: .SHELLFLAGS := -o pipefail -c
+ci-signoff:
+	$(call ci_step,signoff,signoff run $(CI_CONFIG) --only $(CI_GROUPS) --out $(CI_DIR)/signoff_report,$(CI_SIGNED))
+
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
