@@ -143,3 +143,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - not read
      - :doc:`r11_one_command_signoff`
+   * - R11c
+     - R11b's ECO database with the slew rounds; sign-off's electrical, slack and routing groups only
+     - +12.4 (extracted, sign-off)
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers
+     - not read
+     - :doc:`r12_eco_slew_rounds`

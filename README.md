@@ -157,13 +157,28 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 - **Clock skew and insertion.** 63.4 ps and 360.9 ps at SS on extracted wires (R11),
   against the plan's 40 ps and 350 ps (R10b: 75.1 and 400.9 ps); TT and FF insertion
   pass. Part of the skew is deliberate: the port gates are balanced 20 ps early,
-  which the plan's skew target does not allow for, and the flops behind the other
-  gates span 46 ps at SS. Sign-off's own clock checks pass.
+  which the plan's skew target does not allow for. A study of R11's tree at global
+  route (scratch runs of the tree and global-route stages only, with measurement
+  scripts that are not part of the repository) found three causes. Flops on one
+  leaf net differ by under 1 ps, so the leaf nets are not one. Balancing in whole
+  `BUFx2` steps of 16.5 to 20.7 ps leaves the gates' branches about one step apart
+  (24.1 ps on placement estimates, the port registers aside). Routing then shifts
+  each branch by a different amount (+0.6 to +31.8 ps), mostly the west root gates
+  behind the trunk's end net, so the spread reaches about 64 ps. Moving each root
+  gate's delay behind the gate saved clock power but made skew worse in every
+  variant tried (70 to 72 ps at global route), so the tree is unchanged. An even
+  split at the trunk's end, shorter branch nets and balancing on global-route wires
+  are untried. Sign-off's own clock checks pass.
 - **Quarter-load power of the standard cells.** 41.4% of their full-load power
   against 40% (R11; R10b 41.3%). The specification's ratio, which counts the macros,
   passes at 36.1%, and idle passes at 11.7%. The clock tree draws 55% of its
-  full-load power at a quarter of the load, since the unit gates open for each
-  ray and stay open for some cycles.
+  full-load power at a quarter of the load. The same study estimated, on global-route
+  wires with R11's bench activity, that the cells which never stop (the 67 tree
+  buffers above the gates, the 138 `BUFx4f` delay buffers in front of 84 root gate
+  clones, and those gates' clock pins) draw 2.21 of the 4.47 mW of clock power at
+  quarter load. Putting every root gate's delay behind it lowered the estimate from
+  41.7% to 40.3% (the estimate reads 0.3 points over `make power-ratios` on R11),
+  at the cost of skew and hold at global route; it is not taken.
 - **Size.** The design has 81,942 standard cells without fillers at sign-off (R11),
   tree, hold and ECO buffers included, against the planned 50,000, with `NUM_BINS`
   already at 32, the low end of its range. The return unit alone synthesizes to about
