@@ -152,3 +152,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - not read
      - :doc:`r12_eco_slew_rounds`
+   * - R12
+     - R11's routed database, ECO with slew rounds, finish, GDS, views; sign-off cut off by a machine shutdown, no verdict
+     - +13.1 (ECO's own extraction)
+     - 0
+     - +10.0 (ECO's own extraction)
+     - 0
+     - 0 router markers
+     - 21,740 (52.7%)
+     - :doc:`r12_eco_slew_rounds`
