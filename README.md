@@ -168,7 +168,17 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   gate's delay behind the gate saved clock power but made skew worse in every
   variant tried (70 to 72 ps at global route), so the tree is unchanged. An even
   split at the trunk's end, shorter branch nets and balancing on global-route wires
-  are untried. Sign-off's own clock checks pass.
+  are untried. A second study on the same placement balanced the branches once more
+  on a trial global route inside the tree stage and then trimmed each leaf net's
+  driver by size and threshold voltage. The trim landed within 1.0 ps of its aim
+  (median), but the trial route read arrivals about 30 ps later than the global-route
+  stage then gave for the same tree, so every branch was raised too far: skew 56.4 ps
+  at SS but 57.0 at FF, insertion 406.5 ps, 711 more delay buffers and hold -25.0 ps
+  at FF after repair. The cause of the 30 ps gap is not found, so the tree stays as
+  it is. Replacing the trunk's `BUFx16f` buffers with `BUFx24` made the latest
+  branch 18.5 ps later, not earlier. An even trunk split, branch nets of at most
+  about 60 um and trimming the chains that overshoot remain untried. Sign-off's own
+  clock checks pass.
 - **Quarter-load power of the standard cells.** 41.4% of their full-load power
   against 40% (R11; R10b 41.3%). The specification's ratio, which counts the macros,
   passes at 36.1%, and idle passes at 11.7%. The clock tree draws 55% of its
