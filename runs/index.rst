@@ -161,3 +161,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,740 (52.7%)
      - :doc:`r12_eco_slew_rounds`
+   * - R13
+     - ``make signoff`` from an empty build folder with the ECO's slew rounds: SIGNOFF PASS; clock report and quarter-load ratio missed
+     - +13.1 (extracted, sign-off)
+     - 0
+     - +4.9
+     - 0 (30.9% of the derated tracks used)
+     - 0 router markers
+     - 21,741 (52.7%)
+     - :doc:`r13_clean_build_signoff`

@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R11: the four state banks in the north
+The picture shows the routed design of run R13: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -18,77 +18,66 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The latest sign-off run is R11: a fresh clone of
-commit `8e7e1c5` with an empty build folder ran
-`make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` from synthesis to sign-off and
-the project's checks in one command (the clone was brought to `09f0c9c`, a change to
-`signoff/pending` alone, before sign-off started). Sign-off gave:
+The design is **signed off** by the sign-off command, with three of the project's own
+targets still missed. Run R13 ran `make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`
+at commit `8958b5a` with an empty build folder, from synthesis through the ECO with
+its slew rounds, GDS, views, sign-off in `func` and `shift` at SS, TT and FF, and the
+project's checks. Sign-off gave:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-- **electrical** fails on 94 pins over the slew limit at SS (worst 0.459 ns against
-  0.32 ns) on six long nets. The ECO removed their wires, since one of their cells
-  was new, resized or moved, and, rerouted through a routed die, they came out 38 to
-  123 um longer. The ECO repairs slew on the wires from before it and does not read
-  them again after routing. Capacitance passes.
-- The ECO's router stopped once on a pin without access point (DRT-1231), and its
-  second start, in the same session, reported the first start's 3,044 markers to
-  the end, although sign-off found none. The ECO now routes each start in a new
-  session from a saved database; on R11's routed database (R11b) that routed to no
-  marker, with the six nets as long as before, and sign-off's electrical group
-  still failed there (91 pins at SS) while slack and routing passed (partial run).
-- Every other group that had something to judge passes: setup +12.7 ps at SS and
-  hold +5.7 ps at FF in both modes, no router marker, VSS drop 1.826%, port
-  registers within 33.3 ps of the mean clock arrival, DRC, LVS, equivalence,
-  crossings, the bench on the final netlist, coverage and mutants. The lock had
-  nothing to compare in the clone, which lay outside the workspace with the locked
-  files; `signoff lock` passes in this checkout. `runs/signoff.csv` holds this run's
-  figures.
-- **Clock tree.** One leaf level below each root gate, with shared delay chains
-  (commit `30bae94`): 63.4 ps of skew and 360.9 ps of insertion at SS on extracted
-  wires, against 75.1 and 400.9 ps for R10b's tree. At global routing its latest
-  register was clocked at 413.9 ps against 470.6, and hold read -4.0 ps after repair
-  against -18.2.
+- Setup +13.1 ps at SS and hold +4.9 ps at FF in both modes, no slew, capacitance or
+  fanout miss, no router marker, DRC and LVS clean, IR drop and port-register skew
+  within their limits. `runs/signoff.csv` holds this run's figures. The ECO's slew
+  rounds read the routed wires again and mended the 36 pins that routing had left
+  over the limit.
+- The project's misses, each in `signoff/pending`: clock skew 63.4 ps against 40 ps,
+  insertion 360.9 ps at SS against 350 ps, and quarter-load power of the standard
+  cells at 41.4% of full load against 40%.
+- Sign-off's notes list what it does not judge: the macros have typical timing views
+  only and no layout (DRC and LVS take them as their LEF pins), the DRC deck ran on
+  89 of the die's 441 windows, the kit has no antenna rules and no LVS deck, and
+  power comes from activity without cell delays.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +12.7 ps at SS (`func`) | R11 `signoff` |
-| hold, every mode and corner | no negative slack | +6.9 ps at SS, +8.6 at TT, +5.7 at FF | R11 `signoff` |
-| slew and capacitance | within the Liberty limits | slew: 94 pins over at SS, worst 0.459 ns against 0.32 ns; capacitance passes | R11 `signoff`, open |
-| global routing overflow | none | 0 (30.9% of the derated tracks used) | R11 |
-| utilization | 52% | 52.7% routed (die 207.36 um square) | R11 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R11 `make targets` |
-| SLVT share | at most 25% of cells | 11.2% | R11 `make targets` |
-| clock skew at the flops | 40 ps | 63.4 ps SS, 52.2 TT, 46.7 FF (extracted wires) | R11 `make clock-report`, open |
-| clock insertion | 350 ps | 360.9 ps SS, 290.6 TT, 254.3 FF (extracted wires) | R11 `make clock-report`, open at SS |
-| port registers against the mean clock arrival | within 62.5 ps | 33.3 ps at SS | R11 `signoff` |
-| clock slew | at most 60 ps | 45.5 ps at TT | R11 `signoff` |
-| placed cells | about 50,000 | 81,942 standard cells without fillers, tree, hold and ECO buffers included | R11 `signoff`, open |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R11 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 11.7% (extracted wires, TT) | R11 `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.4%, which the project also judges | R11 `make power-ratios`, open for the standard cells |
-| static IR drop | at most 2.4% at full load | VSS 1.826%, VDD 1.702% | R11 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R11 `signoff` |
+| setup, every mode and corner | no negative slack | +13.1 ps at SS (`func`) | R13 `signoff` |
+| hold, every mode and corner | no negative slack | +6.9 ps at SS, +8.5 at TT, +4.9 at FF | R13 `signoff` |
+| slew and capacitance | within the Liberty limits | no pin over | R13 `signoff` |
+| global routing overflow | none | 0 (30.9% of the derated tracks used) | R13 |
+| utilization | 52% | 52.7% routed (die 207.36 um square) | R13 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R13 `make targets` |
+| SLVT share | at most 25% of cells | 11.2% | R13 `make targets` |
+| clock skew at the flops | 40 ps | 63.4 ps SS, 52.2 TT, 46.7 FF (extracted wires) | R13 `make clock-report`, open |
+| clock insertion | 350 ps | 360.9 ps SS, 290.6 TT, 254.3 FF (extracted wires) | R13 `make clock-report`, open at SS |
+| port registers against the mean clock arrival | within 62.5 ps | 33.3 ps at SS | R13 `signoff` |
+| clock slew | at most 60 ps | 45.4 ps at TT | R13 `signoff` |
+| placed cells | about 50,000 | 81,951 standard cells without fillers, tree, hold and ECO buffers included | R13 `signoff`, open |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R13 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 11.7% (extracted wires, TT) | R13 `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.4%, which the project also judges | R13 `make power-ratios`, open for the standard cells |
+| static IR drop | at most 2.4% at full load | VSS 1.826%, VDD 1.702% | R13 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R13 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R11 `signoff`). Both protocol models pass
+of lines and branches, and mutants pass (R13 `signoff`). Both protocol models pass
 (`make model`).
 
-The worst path of each mode and corner in sign-off (R11):
+The worst path of each mode and corner in sign-off (R13):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +12.7 | `u_bist.bist_active_reg` to the enable of a root gate clone (`_132235__2/ENA`) | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
-| `func` | TT | +173.6 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_3/ENA` | +8.6 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
-| `func` | FF | +250.9 | the same | +5.7 | the same |
+| `func` | SS | +13.1 | `u_bist.bist_active_reg` to the enable of a root gate clone (`_132235__2/ENA`) | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
+| `func` | TT | +173.4 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_3/ENA` | +8.5 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
+| `func` | FF | +250.1 | the same | +4.9 | the same |
 | `shift` | SS | +1,047.9 | `u_regs.port_wdata[3]_reg` to `u_regs.command_wdata[3]_reg` | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
-| `shift` | TT | +1,119.3 | the same | +8.6 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
-| `shift` | FF | +1,157.3 | the same | +5.7 | the same |
+| `shift` | TT | +1,119.3 | the same | +8.5 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
+| `shift` | FF | +1,157.3 | the same | +4.9 | the same |
 
 ### RTL freeze
 
@@ -148,13 +137,7 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Slew.** 94 pins over the limit at SS, 60 at FF (R11, worst 0.459 ns against
-  0.32 ns), on six nets that the ECO rerouted 38 to 123 um longer than before. The
-  ECO repairs slew on the wires from before it and does not read them after
-  routing; a second round on the ECO's extracted wires, or a slew margin on the
-  nets that lose their wires, is the next step. R10b's misses at the far loads of
-  placement's buffers are gone (the ECO buffered 15 such nets in R11).
-- **Clock skew and insertion.** 63.4 ps and 360.9 ps at SS on extracted wires (R11),
+- **Clock skew and insertion.** 63.4 ps and 360.9 ps at SS on extracted wires (R13, as in R11),
   against the plan's 40 ps and 350 ps (R10b: 75.1 and 400.9 ps); TT and FF insertion
   pass. Part of the skew is deliberate: the port gates are balanced 20 ps early,
   which the plan's skew target does not allow for. A study of R11's tree at global
@@ -180,7 +163,7 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   about 60 um and trimming the chains that overshoot remain untried. Sign-off's own
   clock checks pass.
 - **Quarter-load power of the standard cells.** 41.4% of their full-load power
-  against 40% (R11; R10b 41.3%). The specification's ratio, which counts the macros,
+  against 40% (R13, as in R11; R10b 41.3%). The specification's ratio, which counts the macros,
   passes at 36.1%, and idle passes at 11.7%. The clock tree draws 55% of its
   full-load power at a quarter of the load. The same study estimated, on global-route
   wires with R11's bench activity, that the cells which never stop (the 67 tree
@@ -189,13 +172,14 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   quarter load. Putting every root gate's delay behind it lowered the estimate from
   41.7% to 40.3% (the estimate reads 0.3 points over `make power-ratios` on R11),
   at the cost of skew and hold at global route; it is not taken.
-- **Size.** The design has 81,942 standard cells without fillers at sign-off (R11),
+- **Size.** The design has 81,942 standard cells without fillers at sign-off (R13: 81,951),
   tree, hold and ECO buffers included, against the planned 50,000, with `NUM_BINS`
   already at 32, the low end of its range. The return unit alone synthesizes to about
   38,000 cells. Run R01 has the cause and a proposal (retired lanes fanned out one a
   cycle) that needs its own review before it is built. The RTL is frozen as it is.
 - **One command.** `make signoff` from a fresh clone reached sign-off's verdict and
-  ran every project check (R11) in 4 h 54 min at 12 routing threads: 19 minutes to
+  ran every project check (R11) in 4 h 54 min at 12 routing threads. R13 took
+  longer, mostly in the ECO (6,927 s with its slew rounds, against 3,534 s). R11: 19 minutes to
   placement, 23 for the tree and global routing, 85 for detailed routing, 59 for the
   ECO, 17 for finishing, GDS and views, about 64 for sign-off and 25 for the
   project's checks. It ends with `signoff: failed: signoff clock-report
