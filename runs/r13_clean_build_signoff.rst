@@ -85,7 +85,11 @@ The project's checks ran on a copy of the build folder while sign-off ran:
 
 Clock skew (63.4 ps against 40) and insertion at SS (360.9 ps against 350) and the
 standard cells' quarter-load ratio stay open, as in R11. ``make signoff`` itself ran
-the same checks after sign-off.
+the same checks after sign-off, with the same results, and ended with:
+
+.. code-block:: text
+
+   signoff: failed: clock-report power-ratios
 
 Timing of the stages
 --------------------
