@@ -25,6 +25,7 @@ module hbu_binning #(
 
   input  logic         bin_take,
   output logic         bin_closed_any,
+  output logic         bin_offer_next,
   output logic [7:0]   bin_take_head,
   output logic [5:0]   bin_take_count,
   output logic [15:0]  bin_take_material,
@@ -387,6 +388,7 @@ module hbu_binning #(
   assign {wrap_found, wrap_next} = lowest_bin(offer_map);
   assign offer_found = upper_found | wrap_found;
   assign offer_next = upper_found ? upper_next : wrap_next;
+  assign bin_offer_next = offer_found;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin

@@ -8,6 +8,7 @@ module hbu_dispatch (
 
   output logic         bin_take,
   input  logic         bin_closed_any,
+  input  logic         bin_offer_next,
   input  logic [7:0]   bin_take_head,
   input  logic [5:0]   bin_take_count,
   input  logic [15:0]  bin_take_material,
@@ -31,6 +32,8 @@ module hbu_dispatch (
   output logic [63:0]  batch_generation,
   input  logic         batch_retire,
   input  logic [5:0]   batch_retire_id,
+  input  logic         judge_r2,
+  input  logic         judge_r3,
 
   output logic         lane_sent,
   output logic [5:0]   lane_sent_batch,
@@ -49,6 +52,8 @@ module hbu_dispatch (
 
   logic         unit_enable;
   logic         unit_clk;
+  logic         judge_r4;
+  logic         flight_enable;
   logic         credit_clk;
 
   // Batch ID state
@@ -105,9 +110,19 @@ module hbu_dispatch (
     end
   endfunction
 
-  // Open the unit gate while a bin waits or a batch is in flight
+  // Open the unit gate while a bin waits, a batch is sent or a batch retires
+  // With batches in flight and nothing to send, only a retirement changes the
+  // unit: the ID table in the retirement's R3 cycle, announced by R2 a cycle
+  // ahead, and the ID search in the odd cycle after it. A bin that closes
+  // meanwhile is taken in its first even cycle, as with the gate open.
   always_ff @(posedge clk) begin
-    unit_enable <= rst | bin_closed_any | bin_take | batch_any_in_flight | walking
+    judge_r4 <= judge_r3 & ~rst;
+  end
+
+  assign flight_enable = batch_any_in_flight & (judge_r2 | judge_r3 | judge_r4 | bin_offer_next);
+
+  always_ff @(posedge clk) begin
+    unit_enable <= rst | bin_closed_any | bin_take | flight_enable | walking
                  | dispatch_valid | row_valid | row_write;
   end
 
@@ -329,5 +344,12 @@ module hbu_dispatch (
   assert property (@(posedge clk) disable iff (rst) !(row_claim && row_valid && !row_write));
   assert property (@(posedge clk) disable iff (rst)
     !(cand_go && !link_inflight && !next_have && !walk_last));
+
+  // Check that the unit gate is open for every retirement, and for the ID search
+  // after it while a batch is still in flight
+  assert property (@(posedge clk) disable iff (rst) !(batch_retire && !unit_enable));
+  assert property (@(posedge clk) disable iff (rst)
+    !(phase_odd && ($past(batch_retire) || ($past(batch_retire, 2) && $past(batch_any_in_flight)))
+      && !unit_enable));
 
 endmodule

@@ -14,6 +14,8 @@ module hbu_return (
   input  logic [63:0]  batch_generation,
   output logic         batch_retire,
   output logic [5:0]   batch_retire_id,
+  output logic         judge_r2,
+  output logic         judge_r3,
 
   input  logic         lane_sent,
   input  logic [5:0]   lane_sent_batch,
@@ -442,6 +444,8 @@ module hbu_return (
   // bit clears with the ID, so a duplicate verdict right behind frees nothing.
   assign batch_retire = judged_live & all_sent[r3_batch] & (left_lanes == 32'd0);
   assign batch_retire_id = r3_batch;
+  assign judge_r2 = r2_valid;
+  assign judge_r3 = r3_valid;
 
   // Clock the batch table on a beat or a verdict in R3
   hbu_clock_gate u_batch_table_gate (

@@ -106,6 +106,9 @@ module sutlej_hbu #(
   logic [63:0]  batch_generation;
   logic         batch_retire;
   logic [5:0]   batch_retire_id;
+  logic         judge_r2;
+  logic         judge_r3;
+  logic         bin_offer_next;
 
   // Lane beats and lane row
   logic         lane_sent;
@@ -251,6 +254,7 @@ module sutlej_hbu #(
     .age_limit           (age_limit),
     .bin_take            (bin_take),
     .bin_closed_any      (bin_closed_any),
+    .bin_offer_next      (bin_offer_next),
     .bin_take_head       (bin_take_head),
     .bin_take_count      (bin_take_count),
     .bin_take_material   (bin_take_material),
@@ -266,6 +270,7 @@ module sutlej_hbu #(
     .bist_active         (bist_active),
     .bin_take            (bin_take),
     .bin_closed_any      (bin_closed_any),
+    .bin_offer_next      (bin_offer_next),
     .bin_take_head       (bin_take_head),
     .bin_take_count      (bin_take_count),
     .bin_take_material   (bin_take_material),
@@ -285,6 +290,8 @@ module sutlej_hbu #(
     .batch_generation    (batch_generation),
     .batch_retire        (batch_retire),
     .batch_retire_id     (batch_retire_id),
+    .judge_r2            (judge_r2),
+    .judge_r3            (judge_r3),
     .lane_sent           (lane_sent),
     .lane_sent_batch     (lane_sent_batch),
     .lane_sent_lane      (lane_sent_lane),
@@ -308,6 +315,8 @@ module sutlej_hbu #(
     .batch_generation  (batch_generation),
     .batch_retire      (batch_retire),
     .batch_retire_id   (batch_retire_id),
+    .judge_r2          (judge_r2),
+    .judge_r3          (judge_r3),
     .lane_sent         (lane_sent),
     .lane_sent_batch   (lane_sent_batch),
     .lane_sent_lane    (lane_sent_lane),
