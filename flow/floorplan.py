@@ -294,10 +294,12 @@ place_row(bterms("dispatch_"), "south", cand_width + s.EDGE_CLEARANCE, lane_west
 place_row(bterms("verdict_"), "south", lane_west + lane_width, core - s.EDGE_CLEARANCE, vertical)
 
 # Clocks, resets, test and register port on the east edge below the bus
-east_pins = [block.findBTerm(name) for name in ("clk", "rst_n", "scan_en", "test_mode")]
-east_pins += bterms("scan_in") + bterms("scan_out")
-east_pins += [block.findBTerm(name) for name in ("reg_clk", "reg_rst_n")]
-east_pins += [bterm for bterm in bterms("reg_") if bterm.getName() not in ("reg_clk", "reg_rst_n")]
+# The core clock's pin is the highest, about level with the middle of its
+# sinks, so its trunk runs straight west with one buffer on the way.
+east_pins = [bterm for bterm in bterms("reg_") if bterm.getName() not in ("reg_clk", "reg_rst_n")]
+east_pins += [block.findBTerm(name) for name in ("reg_rst_n", "reg_clk")]
+east_pins += bterms("scan_out") + bterms("scan_in")
+east_pins += [block.findBTerm(name) for name in ("test_mode", "scan_en", "rst_n", "clk")]
 place_row(east_pins, "east", s.EDGE_CLEARANCE, north_y - s.EDGE_CLEARANCE, horizontal)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms()
