@@ -3,8 +3,10 @@
 # arrival is the late one at SS divided by the late derate, which reads about
 # 9 ps later than the clock report's midpoint in a session of SS alone.
 set trim_clock clk
-set trim_latest $::env(CLOCK_TRIM_LATEST_PS)
-set trim_earliest [expr {$trim_latest - $::env(CLOCK_TRIM_WINDOW_PS)}]
+if {![info exists trim_latest]} {
+  set trim_latest $::env(CLOCK_TRIM_LATEST_PS)
+  set trim_earliest [expr {$trim_latest - $::env(CLOCK_TRIM_WINDOW_PS)}]
+}
 set trim_derate 1.05
 
 proc trim_driver {net} {
@@ -131,8 +133,12 @@ proc trim_corner_summary {corner} {
 # A cell swap leaves its nets without parasitics until the next estimate, and
 # the timer then reads them as bare pin loads, far too early. Every trial is
 # therefore judged after a whole estimate.
-proc trim_measure {} {
+proc trim_estimate {} {
   estimate_parasitics -global_routing
+}
+
+proc trim_measure {} {
+  trim_estimate
   trim_refresh $::trim_all
 }
 
@@ -189,7 +195,7 @@ proc trim_flavors {cells} {
     foreach name $chosen {
       replace_cell $name [trim_master [dict get $original $name] $flavor]
     }
-    estimate_parasitics -global_routing
+    trim_estimate
     dict set trials $flavor [trim_shifts $chosen $samples]
     foreach name $chosen {
       replace_cell $name [dict get $original $name]

@@ -414,6 +414,111 @@ proc latest {net} {
   return $worst
 }
 
+# Collect the loads of the tree above the gates
+proc top_loads {net} {
+  set loads {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set loads [concat $loads [top_loads [driven_net $inst]]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Give the deepest branches a short path
+# The tables whose flops sit behind a second gate are the latest sinks, and
+# every other branch gets delay buffers to meet them. Each load above the gates
+# whose latest sink lies within CTS_FAST_MARGIN_PS of the clock's latest moves
+# up one level, from its tree buffer to that buffer's driver, and so skips one
+# buffer and its wire. The target then falls, and the shallow branches need
+# fewer delay buffers.
+if {$::env(CTS_FAST_MARGIN_PS) > 0} {
+  # Time enables from the tree, since those that start at a port count from the
+  # mean clock arrival
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  array unset ::latest
+  set trunk_net [dict get $root_nets clk]
+  set candidates {}
+  set clock_latest 0.0
+  foreach iterm [top_loads $trunk_net] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set value [latest [driven_net $inst]]
+    } else {
+      set value [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    }
+    lappend candidates [list $iterm $value]
+    set clock_latest [expr {max($clock_latest, $value)}]
+  }
+  set lifted 0
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate iterm value
+    if {$value < $clock_latest - $::env(CTS_FAST_MARGIN_PS)} {
+      continue
+    }
+
+    # Keep a gate whose enable cannot lose a level of clock delay
+    # Lifting a gate brings its clock edge earlier by about one tree level, and
+    # its enable path loses that much setup slack.
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set slack [get_property [get_pins [[$inst findITerm ENA] getName]] slack_max]
+      if {$slack < $::env(CTS_FAST_ENABLE_SLACK_PS)} {
+        incr kept
+        continue
+      }
+    }
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq [dict get $root_nets clk]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    incr lifted
+  }
+
+  # Remove tree buffers left without loads
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set net [driven_net $inst]
+      if {$net eq "NULL" || [llength [clock_loads $net]] == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts [format "cts: %d of %d loads above the gates within %s ps of the latest sink (%.1f ps) moved up one level, %d kept for their enable slack, %d tree buffers removed" \
+          $lifted [llength $candidates] $::env(CTS_FAST_MARGIN_PS) $clock_latest $kept $removed]
+  global_connect
+  detailed_placement
+}
+
 # Delay the given loads of a net by a number of delay buffers
 # The loads share the chain, and its last step is split so that no delay
 # buffer drives more than CTS_DELAY_FANOUT flops or one gate. A BUFx2 that
@@ -551,6 +656,18 @@ proc early_ps {inst} {
   return 0
 }
 
+# Tell whether a root gate's enable can lose a delay step
+# A delay moved behind a gate brings the gate's clock edge earlier by the step,
+# and its enable path loses as much setup slack. It moves only where
+# CTS_BEHIND_SLACK_PS remains at SS.
+proc enable_keeps {inst delay} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $::env(CTS_BEHIND_SLACK_PS) < 0} {
+    return 0
+  }
+  set slack [get_property [get_pins [[$inst findITerm ENA] getName]] slack_max]
+  return [expr {$slack - $delay >= $::env(CTS_BEHIND_SLACK_PS)}]
+}
+
 # Delay every early branch below a net
 # A gate whose latest sink is early gets delay buffers at its clock pin, and
 # its own branches are then judged with that delay added. Tree buffers get no
@@ -601,7 +718,8 @@ proc balance {net target shift rounding {above 1}} {
       }
       set steps [delay_steps [expr {$child_target - [latest $child] - $shift}] $gate_chained $rounding]
     }
-    if {$steps > 0 && $above && ($steps > 1 || $gate_chained || ![drives_tree $child])} {
+    if {$steps > 0 && $above && ($steps > 1 || $gate_chained || ![drives_tree $child]
+                                 || [enable_keeps $inst $::delay_last])} {
       lappend below [list $inst $steps]
     } elseif {$steps > 0} {
       dict lappend early $steps $iterm
@@ -618,8 +736,8 @@ proc balance {net target shift rounding {above 1}} {
   # go behind the gate instead, which then drives one buffer and shrinks. A
   # gate that drove tree buffers or a macro now drives a delay buffer that
   # takes its load, and the small gate and that buffer together add about one
-  # step, so the chain is a step shorter, and a gate that needs one step keeps
-  # it in front.
+  # step, so the chain is a step shorter. A gate that needs one step keeps it
+  # in front only where its enable cannot spare the step.
   foreach item $below {
     lassign $item inst steps
     set child [driven_net $inst]
@@ -935,6 +1053,25 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
+
+# Report the root gates whose enables are short of the margin
+set short 0
+set worst inf
+foreach port {clk reg_clk} {
+  foreach iterm [top_loads [dict get $root_nets $port]] {
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set slack [get_property [get_pins [[$inst findITerm ENA] getName]] slack_max]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < $::env(CTS_BEHIND_SLACK_PS)} {
+      incr short
+      puts [format "cts: root gate %s enable slack %.1f ps" [$inst getName] $slack]
+    }
+  }
+}
+puts [format "cts: %d root gates with enable slack under %s ps, worst %.1f ps" $short $::env(CTS_BEHIND_SLACK_PS) $worst]
 
 # Free the hold buffers for hold repair
 # The platform bars every *xp* cell, and the hold buffers with them, so hold

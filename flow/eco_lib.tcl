@@ -188,7 +188,13 @@ proc eco_place_changed {old_insts extra_nets} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $new_count new cells, $changed_count resized or moved, [dict size $changed_nets] nets to route again"
+  set clock_nets 0
+  foreach net [dict values $changed_nets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+  }
+  puts "eco: $new_count new cells, $changed_count resized or moved, [dict size $changed_nets] nets to route again, $clock_nets of them clock nets"
   dict for {master count} $new_masters {
     puts "eco: $count $master"
   }

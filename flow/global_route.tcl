@@ -56,14 +56,12 @@ if {$::env(ROUTE_STEP) ne "repair"} {
   exit
 }
 
-# Check the trimmed tree on the new routes
-if {$::env(ROUTE_INPUT) ne "cts"} {
-  source [file dirname [info script]]/clock_trim.tcl
-  trim_build
-  trim_measure
-  trim_summary "repair"
-  trim_corner_summary ff
-}
+# Report the clock arrivals on the new routes
+source [file dirname [info script]]/clock_trim.tcl
+trim_build
+trim_measure
+trim_summary [expr {$::env(ROUTE_INPUT) eq "cts" ? "global route" : "repair"}]
+trim_corner_summary ff
 
 # Repair with global route parasitics
 # Hold waits for the extracted wires of the ECO stage, since each hold buffer

@@ -50,12 +50,15 @@ export CTS_BALANCE_ROUNDS ?= 3
 export CTS_SCAN_LATENCY_PENALTY_UM ?= 3
 export CTS_EARLY_GATES ?= u_tex_pipe.u_stage1.u_clock_gate.* u_intake.u_entry0_gate.* u_intake.u_entry1_gate.*
 export CTS_EARLY_PS ?= 70
-export CTS_PORT_EARLY_PS ?= 20
+export CTS_PORT_EARLY_PS ?= 10
 export CTS_ROOT_GATE_FANOUT ?= 10
 export CTS_ROOT_GATE_DIAMETER_UM ?= 40
-export CTS_TOP_BUFFER ?= BUFx16f_ASAP7_75t_SL
+export CTS_TOP_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export CTS_TOP_FANOUT ?= 8
 export CTS_TOP_DIAMETER_UM ?= 40
+export CTS_FAST_MARGIN_PS ?= 30
+export CTS_FAST_ENABLE_SLACK_PS ?= 40
+export CTS_BEHIND_SLACK_PS ?= 10
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
@@ -79,6 +82,14 @@ export CLOCK_TRIM_WINDOW_PS ?= 32
 export CLOCK_TRIM_ROUNDS ?= 2
 export CLOCK_TRIM_DELAY_PS ?= 18
 CLOCK_TRIM_SETTINGS = $(if $(filter 1,$(CLOCK_TRIM)),$(CLOCK_TRIM_LATEST_PS) $(CLOCK_TRIM_WINDOW_PS) $(CLOCK_TRIM_ROUNDS) $(CLOCK_TRIM_DELAY_PS))
+
+# Clock trim on the extracted wires
+# Before the ECO notes the routed cells, early branches are slowed by threshold
+# voltage until every flop on clk lies within ECO_TRIM_WINDOW_PS below the
+# latest one at SS (ECO_TRIM=0 leaves the tree as routed).
+ECO_TRIM ?= 1
+export ECO_TRIM_WINDOW_PS ?= 34
+export ECO_TRIM_ENABLE_SLACK_PS ?= 10
 
 # Routing and finishing
 # Every threshold voltage in use needs its own fillers, or the filler placer
@@ -144,7 +155,7 @@ endef
 CTS_INPUTS = flow/cts.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/placed.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/clock_trim.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/cts.odb
 ROUTE_INPUTS = flow/route.tcl flow/load.tcl $(BACKEND_SDC) $(BACKEND_DIR)/global_route.odb
-ECO_INPUTS = flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
+ECO_INPUTS = flow/eco_extract.tcl flow/eco_trim.tcl flow/clock_trim.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/eco_route.sh flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/route.odb
 FINISH_INPUTS = flow/finish.tcl flow/cut_resistance.tcl flow/load.tcl flow/stage_report.tcl $(BACKEND_SDC) $(BACKEND_DIR)/eco.odb
 GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl flow/view_sdc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
@@ -152,7 +163,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl flow/view
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS) $$(CLOCK_TRIM_SETTINGS)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ROUTE_THREADS) $$(HOLD_ECO)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ROUTE_THREADS) $$(HOLD_ECO) $$(ECO_TRIM) $$(ECO_TRIM_WINDOW_PS) $$(ECO_TRIM_ENABLE_SLACK_PS) $$(CLOCK_TRIM_ROUNDS)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
@@ -182,7 +193,7 @@ ifeq ($(HOLD_ECO),none)
 	cp $(BACKEND_DIR)/route.odb $@
 	@echo "backend: eco skipped (HOLD_ECO=none), eco.odb is the routed database"
 else
-	$(call backend_stage,eco,$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD_ROUTE) flow/eco.tcl && bash flow/eco_route.sh $(OPENROAD_ROUTE),$@)
+	$(call backend_stage,eco,$(OPENROAD) flow/eco_extract.tcl $(if $(filter 1,$(ECO_TRIM)),&& $(OPENROAD) flow/eco_trim.tcl) && $(OPENROAD_ROUTE) flow/eco.tcl && bash flow/eco_route.sh $(OPENROAD_ROUTE),$@)
 endif
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v &: .SHELLFLAGS := -o pipefail -c
