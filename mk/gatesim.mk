@@ -90,8 +90,10 @@ scan-shift-fault: $(GATESIM_CELLS)
 
 # Standard-cell power of the idle, quarter and full-load runs
 # A placed database has no parasitics yet, so run it with SPEF= to estimate the
-# wires from placement.
-POWER_RATIOS = python3 checks/gatesim/power_ratios.py $(NETLIST) --odb $(ODB) \
+# wires from placement, and a globally routed one with SPEF= and
+# POWER_ARGS=--global-route to estimate them from its routes.
+POWER_ARGS ?=
+POWER_RATIOS = python3 checks/gatesim/power_ratios.py $(NETLIST) --odb $(ODB) $(POWER_ARGS) \
 	--spef "$(SPEF)" --cells $(GATESIM_CELLS) --libs "$(GATESIM_LIBS) $(MACRO_LIBS)" \
 	--period-ns $(BENCH_PERIOD_NS) --idle-max-pct $(IDLE_POWER_MAX_PCT) --quarter-max-pct $(QUARTER_POWER_MAX_PCT) \
 	--activity-min-pct $(ACTIVITY_MIN_PCT) --model-folder $(GATESIM_DIR)/power/model

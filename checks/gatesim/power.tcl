@@ -1,5 +1,7 @@
 # Power of one bench run at the typical corner
 read_db $::env(POWER_ODB)
+source [file dirname [info script]]/net_names.tcl
+puts "power: [rename_shared_nets] nets renamed that shared an instance's name"
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
@@ -13,6 +15,15 @@ if {$::env(POWER_SPEF) ne ""} {
   read_sdc $::env(POWER_SDC)
   read_spef $::env(POWER_SPEF)
   puts "power: parasitics from $::env(POWER_SPEF)"
+} elseif {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "global_route"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(POWER_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {![grt::have_routes]} {
+    error "power: $::env(POWER_ODB) holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  puts "power: parasitics estimated from the global routes"
 } else {
   set ::clock_tree_built 0
   read_sdc $::env(POWER_SDC)

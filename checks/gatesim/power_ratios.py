@@ -24,6 +24,7 @@ parser = argparse.ArgumentParser(description="Standard-cell power of the idle, q
 parser.add_argument("netlist", help="netlist that the bench runs on")
 parser.add_argument("--odb", required=True, help="database of the same netlist, for the power analysis")
 parser.add_argument("--spef", default="", help="extracted parasitics; without them, placement estimates")
+parser.add_argument("--global-route", action="store_true", help="without --spef, estimate the wires from the database's global routes")
 parser.add_argument("--cells", action="append", required=True, help="cell models written from the Liberty")
 parser.add_argument("--libs", required=True, help="typical Liberty files, macros included")
 parser.add_argument("--sdc", default="constraints/func.sdc")
@@ -189,12 +190,18 @@ def read_power(run, report):
             "annotated_pct": 100.0 * origins["saif"] / pins, "pins": pins}
 
 
-parasitics = f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement, no extraction"
+if args.spef:
+    parasitics = f"parasitics from {args.spef}"
+elif args.global_route:
+    parasitics = "parasitics estimated from the global routes, no extraction"
+else:
+    parasitics = "parasitics estimated from placement, no extraction"
 g.say(NAME, f"analysing {args.odb} at the typical corner, {parasitics}")
 jobs = []
 for run in RUNS:
     environment = dict(os.environ, PLATFORM_DIR=PLATFORM_DIR, POWER_ODB=args.odb, POWER_SPEF=args.spef, POWER_SDC=args.sdc,
-                       POWER_LIBS=" ".join(libs), POWER_SCOPE=SCOPE, POWER_SAIF=activity[run])
+                       POWER_LIBS=" ".join(libs), POWER_SCOPE=SCOPE, POWER_SAIF=activity[run],
+                       POWER_PARASITICS="global_route" if args.global_route and not args.spef else "placement")
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION]
     jobs.append((command, os.path.join(args.folder, f"{run}_power.log"), environment))
 results = g.run_together(NAME, jobs, args.timeout)

@@ -1,5 +1,7 @@
 # Netlist of a database
 read_db $::env(NETLIST_ODB)
+source [file dirname [info script]]/net_names.tcl
+puts "write_netlist: [rename_shared_nets] nets renamed that shared an instance's name"
 
 # Leave out cells with no signal pins
 # Taps and fillers have no Liberty view, so no simulation model either.
