@@ -5,7 +5,11 @@ Before design work began, the plan was reviewed against the requirements by revi
 who had no part in it and who had only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its budgets and reported only faults
 that they could show with a failing case. A first round found DR-01 to DR-15 and a
-second round of the revised plan found SR-1 to SR-6. Every fault was fixed in the plan,
+second round of the revised plan found SR-1 to SR-6. The clock network of release 1.1
+was reviewed twice more: its plan section against the release 1.0 runs (DR-16 to
+DR-20), and the built plan in the back-end flow by a reviewer who worked its code on
+copies of the release 1.0 database (RV-1 to RV-5). PW-1 is the RTL change made after
+the freeze for quarter-load power. Every fault has a fix or a stated reason for none,
 and no requirement was eased. The last column names the bench run or physical run that
 covers each fault.
 
@@ -187,3 +191,94 @@ covers each fault.
      - On a start the unit stops moving rays out of the skid buffer, and one cycle later
        checks that I1, the slots and the batches are empty.
      - bist
+   * - DR-16
+     - Skew counts the port registers. With them 20 ps early and the latest flop at
+       340 ps, a 36 ps aim leaves 16 ps for the spread of every other flop, which was
+       46 ps alone in R11.
+     - high
+     - Port registers balanced 10 ps early at most. The trim on the extracted wires
+       lifts them into the window with every other flop, and the ECO's hold buffers
+       behind the ports are counted in power.
+     - R18 and R19 clock report at SS, TT and FF with the port registers' arrivals,
+       hold at FF in sign-off
+   * - DR-17
+     - A delay step moved from in front of a root gate to behind it brings the gate's
+       edge earlier by 16.5 to 20.7 ps, and the worst setup path of release 1.0 ends at
+       +13.1 ps.
+     - high
+     - Every root gate's enable slack was listed first (R17). A delay moves behind a
+       gate only where 10 ps remain (``CTS_BEHIND_SLACK_PS``), and a gate skips a tree
+       level only where 40 ps remain.
+     - R17 enable list, setup at SS in sign-off
+   * - DR-18
+     - Fewer, larger gates at the branch points (R06 to R09) gave 93 to 148 ps of skew
+       and clock slew over 60 ps, and still read 41.2% at quarter load.
+     - high
+     - No gates are merged. The power comes from the dispatch unit gate, which a
+       quarter load kept open in every cycle (R17's split by root gate).
+     - R17 split, R18 power at global route, R19 power check
+   * - DR-19
+     - The ECO destroys the wires of every net on a cell whose master changed, so a
+       flavor trim inside it would send the trimmed clock nets back through routing.
+     - medium
+     - The trim runs in a session of its own before the ECO notes the routed cells.
+       The ECO prints how many clock nets it routes again.
+     - R18 and R19 ECO logs (clock nets routed again), clock report on the ECO's
+       extraction
+   * - DR-20
+     - The per-branch windows of R15 used R14's offsets, and a new tree has new
+       branches.
+     - medium
+     - Not used. The trim works on the extracted wires, where the offset between
+       global-route and extracted arrivals no longer enters, and the offsets by
+       top-level branch are measured on the routed run.
+     - R18 offsets by branch, insertion at SS in the clock report
+   * - RV-1
+     - With ``clk`` at the top of the east row (y = 106.8 um) and release 1.0's sink
+       mean, the trunk is 104.7 um, which the 100 um step splits into two buffers.
+     - medium
+     - On the new placement the sinks' mean lies 96 um from the root buffer, and the
+       trunk has one buffer (R18's tree log). The insertion estimate uses the measured
+       arrivals, not the derived 35 ps.
+     - R18 tree log, insertion at SS
+   * - RV-2
+     - The trim slowed 263 clock gates on release 1.0's wires. A slower gate needs more
+       enable setup while its edge stays, and setup fell from +13.0 to -17.9 ps. The
+       ECO cannot resize a gate.
+     - high
+     - After the trim, every gate left with less than 10 ps at ``ENA``
+       (``ECO_TRIM_ENABLE_SLACK_PS``) returns to its routed flavor.
+     - R18 trim log, setup at SS in sign-off
+   * - RV-3
+     - The short-path step read enable slack before the tree's constraints, so an
+       enable from ``verdict_valid`` read +389.8 ps against +13.9 ps.
+     - high
+     - The tree stage reads the constraints with the tree built before that step, and
+       after its repair lists every root gate under 10 ps.
+     - R18 tree log, setup at SS in sign-off
+   * - RV-4
+     - One window for every flop lifts the port registers (intake entries by 18.7 ps on
+       average), and hold from ``intake_*`` at FF fell to -32.6 ps before the ECO.
+     - high
+     - Kept, since a skew of 34 ps at SS puts every flop within 34 ps of the latest.
+       The ECO repairs hold at both corners, and its hold buffers and their power are
+       counted.
+     - R18 and R19 ECO hold buffer count, hold at FF in sign-off, power check
+   * - RV-5
+     - On release 1.0's wires the trim ended at 37.9 ps with 83 flops outside its
+       34 ps window, and raised the latest flop by 1.2 ps.
+     - medium
+     - The trim also works one level higher, and its result is judged by the clock
+       report on the ECO's final extraction, not by its own window.
+     - R18 and R19 clock report
+   * - PW-1
+     - At quarter load the dispatch unit gate is open in every cycle, since its enable
+       holds while any batch is in flight and some batch always waits 64 to 192 cycles
+       for its verdict. Its branch draws 0.60 mW over its share at that load (R17).
+     - high
+     - With batches in flight and nothing to send, the enable follows return
+       matching's R2 and R3 stages, one cycle after R3, and a bin about to close. Two
+       assertions check that the gate is open for every retirement and for the ID
+       search after it. The reviewer's cycle-by-cycle cases (retirement, last batch,
+       bin closing in flight, credits, memory test, reset) found no lost edge.
+     - every bench run (assertions), mutants, power check
