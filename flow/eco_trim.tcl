@@ -1,11 +1,11 @@
 # Clock trim on the extracted wires
-# Runs between flow/eco_extract.tcl and flow/eco.tcl. A flavor swap keeps every
-# footprint and pin, so the routed wires and their parasitics stay valid, and
-# the trimmed cells are already in place when the ECO notes the routed cells.
-# The ECO therefore routes none of the trimmed clock nets again.
 set flow_dir $::env(FLOW_DIR)
 set eco_dir $flow_dir/eco
 read_db $eco_dir/named.odb
+
+# Keep the routed flavors for the clock offsets by branch
+file copy -force $eco_dir/named.odb $eco_dir/untrimmed.odb
+
 set ::clock_tree_built 1
 set corners {ss}
 source [file dirname [info script]]/load.tcl
@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 
 # Take arrivals as the clock report does
 # With one corner loaded, the midpoint of the early and late arrival leaves the
-# derates out. The parasitics come from the SPEF and survive a swap, so no
-# estimate is made between trials.
+# derates out. The parasitics come from the SPEF and survive a flavor swap, so
+# no estimate is made between trials.
 set trim_latest 0.0
 set trim_earliest 0.0
 source [file dirname [info script]]/clock_trim.tcl
@@ -45,6 +45,8 @@ set trim_earliest [expr {$latest - $::env(ECO_TRIM_WINDOW_PS)}]
 trim_summary "extracted"
 
 # Slow the early branches, leaf drivers first
+# A flavor swap keeps the footprint and pins, and this session runs before the
+# ECO notes the routed cells, so the ECO routes none of the trimmed nets again.
 set slowed 0
 for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
   foreach height {0 1 2 3} {
@@ -55,10 +57,8 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
 }
 puts "eco_trim: $slowed cells slowed by threshold voltage"
 
-# Give back the gates whose enables lost their margin
-# A slower gate needs more enable setup while its clock edge stays where it was,
-# and the ECO cannot resize a gate. A gate left with less than
-# ECO_TRIM_ENABLE_SLACK_PS at ENA returns to its routed flavor.
+# Restore gates short of enable slack
+# A slower gate needs more enable setup, and the ECO cannot resize a gate.
 set restored 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -76,6 +76,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco_trim: $restored gates back to their routed flavor"
+
+# Trim the buffers again around the restored gates
+# Their flops fall early again, so the buffers above and below them get one
+# more round, with every gate held as it is.
+if {$restored > 0} {
+  set ::trim_fixed [concat $::trim_fixed [array names routed_master]]
+  foreach height {0 1 2 3} {
+    set changed [trim_flavors [trim_level $height]]
+    trim_summary "held gates, height $height, $changed cells slowed"
+  }
+}
 trim_summary "trimmed"
 
 write_db $eco_dir/named.odb
