@@ -58,7 +58,7 @@ export CTS_TOP_FANOUT ?= 8
 export CTS_TOP_DIAMETER_UM ?= 40
 export CTS_FAST_MARGIN_PS ?= 30
 export CTS_FAST_ENABLE_SLACK_PS ?= 40
-export CTS_BEHIND_SLACK_PS ?= 10
+export CTS_BEHIND_SLACK_PS ?= 20
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 
@@ -275,3 +275,12 @@ signoff: $(BACKEND_DIR)/final.gds $(VIEW_FILES)
 	tail -n 1 $(BUILD)/checks/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: sign-off and the project's checks passed"
+
+# Offset of each top-level branch from global-route to extracted arrivals
+# The routed wires are compared with their global routes before the trim.
+OFFSET_EXTRACTED ?= $(BACKEND_DIR)/eco/untrimmed.odb
+OFFSET_SPEF ?= $(BACKEND_DIR)/eco/route.spef
+.PHONY: clock-offsets
+clock-offsets:
+	python3 checks/clock_offsets.py --routed $(BACKEND_DIR)/global_route.odb --extracted $(OFFSET_EXTRACTED) \
+	    --spef $(OFFSET_SPEF) --folder $(BUILD)/checks/clock_offsets

@@ -123,3 +123,27 @@ power-ratios-fault: $(GATESIM_CELLS)
 	grep -q '^power_ratios: FAIL, idle: no activity file' $(GATESIM_DIR)/power_fault/drop.log \
 	    || { echo "power-ratios-fault: the missing file did not stop the analysis"; exit 1; }
 	@echo "power-ratios-fault: both faults failed, as they must"
+
+# Clock power by part and by root gate
+# Both read the activity files that power-ratios recorded, so run that first.
+# clock-power splits the tree above the gates by cell kind, net and top-level
+# branch; gate-power splits everything below each root gate.
+.PHONY: clock-power gate-power enable-slack
+clock-power gate-power:
+	@for run in workload quarter idle; do \
+	    saif=$(GATESIM_DIR)/power/$$run.saif; \
+	    test -f $$saif || { echo "$@: FAIL, no activity file $$saif, run make power-ratios first"; exit 1; }; \
+	    echo "$@: $$run"; \
+	    POWER_ODB=$(ODB) POWER_SPEF="$(SPEF)" POWER_SDC=constraints/func.sdc POWER_SCOPE=TOP/hbu_tb/dut \
+	    POWER_LIBS="$(GATESIM_LIBS) $(MACRO_LIBS)" POWER_SAIF=$$saif PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -threads 1 -exit checks/gatesim/$(subst -,_,$@).tcl \
+	        >$(GATESIM_DIR)/power/$(subst -,_,$@)_$$run.log 2>&1 \
+	        || { tail -n 20 $(GATESIM_DIR)/power/$(subst -,_,$@)_$$run.log; echo "$@: FAIL on $$run"; exit 1; }; \
+	    grep -E '^$(subst -,_,$@): ' $(GATESIM_DIR)/power/$(subst -,_,$@)_$$run.log | head -n 40; \
+	done
+
+# Setup slack at the enable of every root gate at SS
+enable-slack:
+	@mkdir -p $(BUILD)/checks
+	SLACK_ODB=$(ODB) SLACK_SPEF="$(SPEF)" SLACK_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) checks/enable_slack.tcl | tee $(BUILD)/checks/enable_slack.log | grep -E '^enable_slack: '
