@@ -63,8 +63,7 @@ else:
     level = "the RTL"
 binary = g.verilate(NAME, os.path.join(args.folder, "model"), "hbu_tb", sources, options)
 
-# Run the bist run as the bench does, and again with the stuck bit
-# Both runs start from the project's root, where the bench finds its cases.
+# Run the good and the faulty test
 run = [binary, "+verilator+seed+1", "+test=bist", f"+period_ns={args.period_ns}"]
 fault = [f"+stuck_instance={args.instance}", f"+stuck_address={args.address}", f"+stuck_bit={args.bit}",
          f"+stuck_value={args.value}"]

@@ -30,9 +30,6 @@ proc output_net {inst} {
 }
 
 # Find the root gates of clk
-# A root gate's clock pin is reached from the clk port through buffers,
-# inverters and hold cells only. The gates below them are kept apart, with the
-# root gate clone that clocks each.
 set queue [list [list [[$block findBTerm clk] getNet] ""]]
 set root_clones {}
 set seen {}
@@ -164,8 +161,6 @@ foreach row [lrange $below_rows 0 9] {
 }
 
 # Report the test enables
-# Functional mode holds scan_en at 0, so SE is timed only if a path reaches it
-# past that case analysis.
 set test_rows [worst_paths $test_pins]
 if {[llength $test_rows] == 0} {
   puts "enable_slack: SE of the [llength $test_pins] gate pins is not timed in this mode (scan_en held at 0)"

@@ -110,7 +110,6 @@ insts = list(block.getInsts())
 macros = s.find_macros(block)
 
 # Utilisation
-# Cells, taps and macros over the core, as sign-off counts it
 used = sum(area(inst.getBBox()) for inst in insts if inst.getMaster().getType() != "CORE_SPACER")
 utilisation = used / area(core)
 report("utilisation", abs(utilisation - s.UTILISATION) <= 0.06,
@@ -152,7 +151,7 @@ for name, inst in sorted(macros.items()):
     report(f"edge clearance {name}", not bad,
            ", ".join(f"{side} {um(gap):.2f}" for side, gap in gaps.items()) + " um")
 
-    # Pins face logic: in front of the pin edge lies core area with no macro in it
+    # Pin edge facing free core
     master = inst.getMaster()
     pin_edges = set()
     for mterm in master.getMTerms():

@@ -40,8 +40,8 @@ parser.add_argument("--swap-to-slvt", type=float, default=0.0, metavar="FRACTION
 args = parser.parse_args()
 
 # Read the database and the cell functions
-# Liberty gives which masters are buffers, inverters and registers, so the
-# clock trace does not depend on cell or instance names.
+# Functions come from the Liberty, so the clock trace does not depend on cell
+# or instance names.
 if not os.path.isfile(args.odb):
     sys.exit(f"targets: no database {args.odb}")
 libraries = os.environ.get("LIB_SEQ_SS", "").split() + os.environ.get("LIB_COMB_SS", "").split()
@@ -198,7 +198,7 @@ if args.add_macros:
         copy.setPlacementStatus("PLACED")
     print(f"targets: fault: {args.add_macros} more {largest.getName()} placed in the core")
 
-# Bypass the gates on the enables that alone gate the most flops
+# Bypass the largest gate enables
 # Gates are grouped by enable net, because the clock tree splits a gate into
 # clones that share its enable.
 if args.bypass_enables:
@@ -215,7 +215,7 @@ if args.bypass_enables:
                     iterm.connect(source)
         print(f"targets: fault: enable {enable} bypassed at {len(clones)} clock gates, the only gate of {count} flops")
 
-# Swap every few LVT and RVT cells to their SLVT twin
+# Swap cells to SLVT
 if args.swap_to_slvt:
     candidates = [inst for inst in insts if kind(inst.getMaster()) in FUNCTIONS and flavor(inst.getMaster()) in ("L", "R")]
     swapped = 0
@@ -243,8 +243,7 @@ if cells == 0 or flops == 0:
 print(f"targets: {cells} standard cells, {flops} flops", flush=True)
 
 # Utilization
-# Cells, taps and macros count over the core, and fill and decap do not. The
-# plan gives 52% with no maximum, so the band is the floorplan check's.
+# Fill and decap do not count, and the band is the floorplan check's.
 core = block.getCoreArea()
 core_area = core.dx() * core.dy() / dbu / dbu
 standard = sum(areas[function] for function in FUNCTIONS)
@@ -256,8 +255,7 @@ report("utilization", low <= utilization <= high,
        f"macros {areas['macro']:.0f} um2), planned {s.UTILISATION:.0%}, allowed {low:.0%} to {high:.0%}")
 
 # Clock-gating share
-# A flop counts as gated when at least one clock gate lies between the port
-# and its clock pin. Flops that no port reaches count as not gated.
+# Flops that no clock port reaches count as not gated.
 print("targets: tracing the clock nets", flush=True)
 paths, tree, macro_pins, strays, idle_gates = trace_clocks()
 all_flops = [inst.getName() for inst in insts if kind(inst.getMaster()) == "flop"]
@@ -271,8 +269,7 @@ report("clock gating", gated_pct >= args.gated_min_pct,
        + (f", {len(strays)} clock pins on other cells" if strays else ""))
 
 # SLVT share
-# Taps, fill and decap are left out, as synthesis counts the share. They are
-# physical only and of one flavor, and their number follows the free area.
+# Taps, fill and decap are left out, as synthesis counts the share.
 slvt = sum(counts[function, "SL"] for function in FUNCTIONS)
 slvt_pct = 100.0 * slvt / cells
 report("slvt share", slvt_pct <= args.slvt_max_pct,

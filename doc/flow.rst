@@ -78,10 +78,10 @@ The state banks stand in the north row as two mirrored pairs. The west bank of
 each pair is mirrored (``MY``) and the east bank upright (``R0``), so both face the
 24 um logic channel between them. The candidate banks stand one above the other in
 the south-west corner and face east towards dispatch, with the two keep-outs (4 um)
-between them: bank 1's pin ``rd_out[0]`` lies 48 nm above its lower edge, and with
+between them. Bank 1's pin ``rd_out[0]`` lies 48 nm above its lower edge, and with
 bank 1 stacked directly on bank 0 every wire to that pin broke M4 spacing to bank 0
-(R07, R09). The lane map stands at the
-south edge in the middle and faces east towards return matching. The link RAM
+in runs R07 and R09. The lane map stands at the south edge in the middle and faces
+east towards return matching. The link RAM
 (``R0``) and the commit bank (``MY``) stand back to back just above the lane map,
 facing west and east.
 
@@ -126,15 +126,14 @@ Power grid
 
 ``flow/pdn.tcl`` builds the grid below. M5 straps at 2.16 um pitch also run over
 each macro and pick up its M4 supply pins. The M8 and M9 straps come in VDD and VSS
-pairs every 25 um from 25 um: one pair centred on each bump row and column, so every
-bump of the checkerboard lands on a strap of its own net under its 20 um pad, and one
-pair midway between. Sign-off counts M8 and M9 at 0.4 ohm a square, so a corner whose
-nearest bump belongs to the other net draws its current over M7 to M9 from bumps 50 um
-away. With one pair a bump pitch, 1.6 um straps and M7 every 10.8 um, VSS dropped 2.82%
-at the south-west macro in R08, against the 2.4% limit. The grid below drops 1.96% on
-VSS and 1.67% on VDD for the same database and power (OpenROAD's static analysis of
-each net alone on R08's final database with the grid rebuilt, the kit's layer
-resistances, R08's instance power and feed points on the bump straps; run R09).
+pairs every 25 um from 25 um. One pair is centred on each bump row and column, so
+every bump of the checkerboard lands on a strap of its own net under its 20 um pad,
+and one pair runs midway between. Sign-off counts M8 and M9 at 0.4 ohm a square, so a
+corner whose nearest bump belongs to the other net draws its current over M7 to M9
+from bumps 50 um away. With one pair a bump pitch, 1.6 um straps and M7 every 10.8 um,
+VSS dropped 2.82% at the south-west macro in run R08, against the 2.4% limit. The
+grid below therefore adds the midway pairs, widens the straps to 2.0 um and runs M7
+every 5.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +242,7 @@ and the 0.048 um M4 pitch, so a macro placed flush with the core edge keeps its
 pins on track. Its area is the cell area that placement will need over 52%
 utilisation. Flops grow to their scan twins, and the clock tree and hold repair
 add about 9,500 cells that synthesis does not have, counted at the area of
-``BUFx2``. For the current RTL:
+``BUFx2``. For the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +262,8 @@ add about 9,500 cells that synthesis does not have, counted at the area of
 
 21,054 um2 over 0.52 is 40,488 um2, a side of 201.2 um, which rounds up to 203.04 um
 (94 x 2.16). The die adds a 2.16 um margin on each side and is 207.36 um square.
-The size follows the RTL until RTL freeze. Then set ``CORE_SIDE`` in
-``flow/settings.py`` to fix it.
+The core followed the cell area until RTL freeze, and ``CORE_SIDE`` in
+``flow/settings.py`` now fixes it at that side.
 
 Macro margins
 ~~~~~~~~~~~~~

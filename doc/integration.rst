@@ -337,9 +337,9 @@ configuration from the die side.
 
 The static drop limit is 3% of the supply on each rail at 1.25 times full-load power.
 Drop is linear in current, so sign-off judges 2.4% at full-load power, counted from the
-bump pads. Run R13 measured 1.826% on VSS and 1.702% on VDD at full-load power, which is
-2.28% and 2.13% at 1.25 times full load. If the chip's 3% covers the package and bumps
-as well, they have 0.72% of the supply left on VSS and 0.87% on VDD.
+bump pads. Sign-off of release 1.0 measured 1.826% on VSS and 1.702% on VDD at full-load
+power, which is 2.28% and 2.13% at 1.25 times full load. If the chip's 3% covers the
+package and bumps as well, they have 0.72% of the supply left on VSS and 0.87% on VDD.
 
 Test
 ----
@@ -351,9 +351,9 @@ Only ``func`` and ``shift`` are timed. Capture cycles, with ``scan_en`` at 0 and
 ``test_mode`` at 1, are not covered by the block's constraints.
 
 Every flip-flop is on a chain except the four reset synchronizer flops. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. Runs R13 and R14 put all 13,429 scan flops on
-the 17 chains. The lengths below are those that ``make scan-shift`` traced in the final
-netlist of run R14.
+from ``scan_in[k]`` to ``scan_out[k]``. In release 1.0 the 17 chains hold all 13,429
+scan flops, with the lengths below as ``make scan-shift`` traced them in the final
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ netlist of run R14.
 The order of the flops on each chain is fixed by placement and is in the delivered
 netlist. The scan flops (SDFH) have only an inverting output, so each flop passes the
 complement of its data down the chain, and a chain with an odd number of flops (0, 4, 8,
-12 and 16 in run R14) gives the complement of its input at ``scan_out``.
+12 and 16 in release 1.0) gives the complement of its input at ``scan_out``.
 ``make scan-shift`` traces every chain in the netlist, flushes six patterns through it
 and prints each chain's length and polarity.
 
@@ -478,10 +478,10 @@ Estimates
 ---------
 
 The kit's SRAM Liberty views are typical only (0.70 V, 25 C), and the same view stands
-at SS, TT and FF with a 10% derate on the macro. Every figure that rests on them is an
-estimate: the block's internal slack on paths to and from the macros and the macro part
-of the block's power. The port timing in the
-Liberty views does not rest on them, because every port is registered.
+at SS, TT and FF with a 10% derate on the macro. The block's internal slack on paths to
+and from the macros and the macro part of the block's power rest on them and are
+estimates. The port timing in the Liberty views does not rest on them, because every
+port is registered.
 
 The IR drop above is an estimate too. It adds a fixed figure for each macro type
 (2.0 mW for each 256x128 and for the 64x256, 1.2 mW for each 256x64 and 0.8 mW for the

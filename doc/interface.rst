@@ -2,9 +2,9 @@ Sutlej-HBU interface
 ====================
 
 Sutlej-HBU holds rays whose candidate hit lies on alpha-tested geometry while the
-any-hit shaders decide on them. This page gives everything that can be seen at the
-ports and registers of the level ``sutlej_hbu``. You can verify the unit from it
-alone. Bit 0 is the least significant bit of every field.
+any-hit shaders decide on them. Everything that can be seen at the ports and
+registers of the level ``sutlej_hbu`` is defined here, so you can verify the unit
+from this page alone. Bit 0 is the least significant bit of every field.
 
 Ports
 -----
@@ -357,7 +357,7 @@ Verdict payload (``verdict_data``, 104 bits)
 
 A verdict may name any lanes of a batch whose lane beats were sent before the cycle of
 the verdict transfer, in any order and in any number of verdicts, but names each lane
-once. Each verdict is judged against the state of the unit at its transfer: the batch
+once. Each verdict is judged against the state of the unit at its transfer. The batch
 ID must be in flight with the verdict's generation at that edge, and each lane named
 must have been sent by then and not yet retired. The unit retires each lane that
 a verdict names, and resumes its ray with the lane's verdict code. The verdict codes of
@@ -439,7 +439,7 @@ nothing. Both set ``REG_ADDRESS`` in ``ERROR``.
      - ``ERROR``
      - RW1C
      - 0
-     - sticky error bits, listed below; writing 1 to a bit clears it
+     - sticky error bits, listed below. Writing 1 to a bit clears it
    * - 0x10
      - ``CREDITS``
      - RO
@@ -490,12 +490,13 @@ Bins and ageing
 
 A candidate joins the open bin of its material, or opens a free bin. A bin closes when
 it holds 32 candidates, when its age reaches ``AGE_LIMIT`` (age counts ``clk`` cycles
-from the candidate that opened it), or when the unit must make room:
+from the candidate that opened it), or when the unit must make room. The oldest open
+bin closes in either of these cases:
 
 - a candidate finds no open bin of its material and no free bin, and no closed bin is
-  waiting for dispatch: the oldest open bin closes;
-- every slot is held, and no closed bin is waiting, no batch is in flight and no slot
-  waits for resume: the oldest open bin closes.
+  waiting for dispatch
+- every slot is held, no closed bin is waiting, no batch is in flight and no slot
+  waits for resume
 
 With ``AGE_LIMIT`` at 0 every bin closes in the cycle after it opens. A closed bin is
 sent as one batch, and is free again once its header has been sent.
@@ -512,8 +513,23 @@ counted. A ray already taken into the skid buffer stays there and goes on after 
 test. The test takes about 2,600 ``clk`` cycles. Its result stays in ``BIST`` until the
 next start or reset.
 
-Failing macro bits, in ``BIST`` bits 24:16: 0 to 3 state banks 0 to 3, 4 and 5
-candidate banks 0 and 1, 6 commit bank, 7 link RAM, 8 lane map.
+Bits 24:16 of ``BIST`` mark the failing macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST`` bit
+     - macro
+   * - 16 to 19
+     - state banks 0 to 3
+   * - 20, 21
+     - candidate banks 0 and 1
+   * - 22
+     - commit bank
+   * - 23
+     - link RAM
+   * - 24
+     - lane map
 
 Resets
 ------
@@ -540,8 +556,8 @@ Core reset (``rst_n``) alone:
 Register port reset (``reg_rst_n``) alone:
 
 - ``reg_ack`` goes low and a request in progress is abandoned without an acknowledge.
-  A write that had reached the core before the reset takes effect; one that had not is
-  lost. Start a new request after the reset. A request may start at the first
+  A write that had reached the core before the reset takes effect, and one that had
+  not is lost. Start a new request after the reset. A request may start at the first
   ``reg_clk`` edge after ``reg_rst_n`` rises, and it is acknowledged once the port has
   left its reset.
 - The core and all its traffic go on unchanged.
@@ -559,7 +575,8 @@ Where requests meet
      - outcome
    * - slot
      - a slot freed by a resume and an intake in the same cycle
-     - the intake takes another free slot; the freed slot can be taken two cycles later
+     - the intake takes another free slot, and the freed slot can be taken two cycles
+       later
    * - bin
      - two candidates of one material in successive intakes
      - the second sees the first's update of the bin table
@@ -574,7 +591,7 @@ Where requests meet
      - the new batch takes another free ID, or waits a cycle
    * - batch ID
      - a verdict for lanes of a batch still being sent
-     - lanes sent before the verdict transfer are retired; the others count as not
+     - lanes sent before the verdict transfer are retired. The others count as not
        outstanding, even if their beats leave while the verdict waits in the skid buffer
    * - batch ID
      - two verdicts for one batch in successive cycles
@@ -585,7 +602,7 @@ Where requests meet
        for another
    * - lane map
      - a batch's lane row written by dispatch and a verdict reading a row
-     - the write goes first and the verdict waits one cycle; until the write is done
+     - the write goes first and the verdict waits one cycle. Until the write is done
        the verdict reads the row from the register that holds it
    * - ready slots
      - several slots ready to resume
@@ -598,7 +615,7 @@ Where requests meet
      - the bit stays set
    * - memory test start
      - a start and a ray in the intake pipeline or held
-     - the start is refused with ``BIST_REFUSED``; the ray goes on
+     - the start is refused with ``BIST_REFUSED``, and the ray goes on
 
 Test modes
 ----------

@@ -7,8 +7,7 @@ until dispatch walks that list, then on one lane of one batch until a verdict re
 the lane. Dispatch sends beats under credits, and the shader scheduler answers lanes
 in any order, in parts, and sometimes in error. The rules that hand these resources
 over are checked with two Murphi models before the RTL of binning, dispatch, return
-matching and resume is written. This page describes the models, the faults they found
-in earlier rules, and the rules that the RTL must follow as a result.
+matching and resume is written.
 
 The message model (``model/murphi/messages.m``) treats each step of the protocol as one
 atomic event. The return pipeline model (``model/murphi/return_pipe.m``) follows the
@@ -57,8 +56,8 @@ The message model runs in three configurations, which differ only in constants t
      - one scheduler error, lane map arbitration, row register, R0 to R3
 
 ``make model-naive`` switches each earlier rule back on, one run at a time,
-and passes only when every such run gives a counterexample. It is how you confirm
-that the checks can fail.
+and passes only when every such run gives a counterexample, which confirms that the
+checks can fail.
 
 Results of the final runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +278,7 @@ event where the fault would appear.
      - liveness
      - both
 
-The liveness properties are checked as rumur checks them: from every reachable state,
+The liveness properties are checked as rumur checks them. From every reachable state,
 a state with the property is reachable. That is the sense in which the unit cannot
 deadlock as long as traversal and the scheduler keep answering.
 
@@ -296,8 +295,9 @@ Batch ID freed before all lanes are sent
 With the ID freed when its outstanding mask becomes empty
 (``FREE_NEEDS_ALL_SENT`` false), both models fail "a batch ID being sent is in
 flight", the message model after 3,577 states. Dispatch sends the header and lane 0
-of a two-lane batch and runs out of credits. The scheduler answers lane 0, R3 clears the only outstanding bit and frees
-the ID, and dispatch later sends lane 1 on a free ID. The fix is the all-sent bit,
+of a two-lane batch and runs out of credits. The scheduler answers lane 0, R3 clears
+the only outstanding bit and frees the ID, and dispatch later sends lane 1 on a free
+ID. The fix is the all-sent bit,
 set by the last lane beat. With it both models pass.
 
 Stale lane map row
@@ -308,9 +308,10 @@ batch is still being sent, and with R1 reads winning ties with the lane map writ
 (``ROW_REGISTER_UNTIL_WRITTEN`` and ``WRITE_WINS_TIE`` both false). A verdict for
 lane 0 reaches R1 in the cycle after the last lane beat, wins over the write and
 reads the row of the batch that last used the ID. R3 then fans that row out and
-would resume rays of another batch. The model stops there after 830 states. Either rule alone removes the fault in the model: if
-the register serves until the write is done, no read can miss the row, and if the
-write wins, it goes in the first cycle after the last beat. The RTL follows both,
+would resume rays of another batch. The model stops there after 830 states. Either
+rule alone removes the fault in the model. If the register serves until the write is
+done, no read can miss the row, and if the write wins, it goes in the first cycle
+after the last beat. The RTL follows both,
 because a stream of verdicts that wins every tie would also keep the next batch from
 loading the row register.
 
@@ -319,10 +320,10 @@ Credits lost while dispatch sleeps
 
 With the credit counter inside the dispatch unit's clock gate
 (``CREDITS_ALWAYS_COUNT`` false), a credit that the scheduler returns while no bin is
-closed and no batch is being sent is lost. The message model fails "no credit is
-lost" after four states: reset, the scheduler's first grant while dispatch has
-nothing to send. The fix is a counter that counts every ``dispatch_credit`` pulse on
-a leaf gate outside the unit gate.
+closed and no batch is being sent is lost. The message model fails "no credit is lost"
+after four states, in which the scheduler's first grant after reset arrives while
+dispatch has nothing to send. The fix is a counter that counts every
+``dispatch_credit`` pulse on a leaf gate outside the unit gate.
 
 Slots running out
 ~~~~~~~~~~~~~~~~~
@@ -330,12 +331,13 @@ Slots running out
 Without the rule that closes the oldest open bin when every slot is held
 (``CLOSE_WHEN_SLOTS_FULL`` false, with ageing switched off), the ``messages_drain``
 configuration reaches a deadlock after 178 states. Both slots sit in two open bins of
-one candidate each, the ray in the skid can never be taken, and no event is possible. With the rule as the interface specification
-states it (every slot held, no closed bin waiting, no batch in flight and no slot
-waiting for resume) the drain property holds. The model checks deadlock only. It
-does not measure how often batches leave with fewer lanes than a bin can hold. The
-conditions keep the rule from firing while slots are still coming back through
-dispatch, return and resume, so batches shrink only when nothing else can free a slot.
+one candidate each, the ray in the skid can never be taken, and no event is possible.
+With the rule as the interface specification states it (every slot held, no closed bin
+waiting, no batch in flight and no slot waiting for resume) the drain property holds.
+The model checks deadlock only. It does not measure how often batches leave with fewer
+lanes than a bin can hold. The conditions keep the rule from firing while slots are
+still coming back through dispatch, return and resume, so batches shrink only when
+nothing else can free a slot.
 
 Memory test started with a ray leaving the skid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,26 +345,26 @@ Memory test started with a ray leaving the skid
 With the start checked at the start request without holding the skid
 (``BIST_HOLDS_SKID`` false), the check sees an empty unit, the skid moves its ray into
 a slot in the same cycle, and the test starts with a slot held. The model fails "the
-memory test runs only in an empty unit" after 70 states. The fix is the handshake of the interface
-specification, section "Memory test": the start stops the skid, and the check one
-cycle later includes the intake pipeline.
+memory test runs only in an empty unit" after 70 states. The fix is the handshake of
+the interface specification, section "Memory test". The start stops the skid, and the
+check one cycle later includes the intake pipeline.
 
 Verdict racing its own lane beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This case is not among the design review findings. It was found by
-``messages_errors``.
-With lanes judged only at R3 (``LANES_JUDGED_AT_TRANSFER`` false), a scheduler that
-names an unsent lane can still have it retired. The verdict waits in the skid while
-the lane's beat leaves, and by R3 the lane is outstanding. The lane is then retired
-with a code that the scheduler never decided for that ray, and its true verdict later
-finds the lane not outstanding. The model stops after 3,549 states. The same happens with a verdict for a batch ID that is
-not in flight and is taken by a new header before R3, when the verdict happens to
-carry the new generation. The fix is to judge every lane against the state at the
-verdict transfer: the skid entry records whether the ID was in flight with the
-verdict's generation and which lanes had been sent. R3 retires a lane only if both
-that record and the outstanding bit allow it. The return pipeline model runs with this
-rule and found the generation case while it was being written.
+``messages_errors``. With lanes judged only at R3 (``LANES_JUDGED_AT_TRANSFER``
+false), a scheduler that names an unsent lane can still have it retired. The verdict
+waits in the skid while the lane's beat leaves, and by R3 the lane is outstanding. The
+lane is then retired with a code that the scheduler never decided for that ray, and
+its true verdict later finds the lane not outstanding. The model stops after 3,549
+states. The same happens with a verdict for a batch ID that is not in flight and is
+taken by a new header before R3, when the verdict happens to carry the new generation.
+The fix is to judge every lane against the state at the verdict transfer. The skid
+entry records whether the ID was in flight with the verdict's generation and which
+lanes had been sent. R3 retires a lane only if both that record and the outstanding
+bit allow it. The return pipeline model runs with this rule and found the generation
+case while it was being written.
 
 Outstanding check one stage early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,8 +372,8 @@ Outstanding check one stage early
 With the outstanding mask sampled at R2 (``OUTSTANDING_READ_AT_R3`` false), two
 verdicts for the same lane in successive cycles both pass the check. The second, a
 duplicate from the scheduler, retires the lane again, and the return pipeline model
-stops because the lane it retires has no decision of that verdict behind it. Reading the outstanding flops at
-R3, as the specification already states, is needed.
+stops because the lane it retires has no decision of that verdict behind it. The
+outstanding flops must therefore be read at R3, as the specification already states.
 
 Decisions the RTL must follow
 -----------------------------
@@ -419,8 +421,7 @@ Decisions the RTL must follow
 Bench tests from the counterexamples
 ------------------------------------
 
-Each counterexample is a directed case for the testbench. The stimulus and the expected
-outcome are given on one line each.
+Each counterexample is a directed case for the testbench.
 
 .. list-table::
    :header-rows: 1

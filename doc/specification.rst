@@ -17,7 +17,8 @@ million rays a second each way, because spill and restore share the state banks.
 The ports, payloads, registers and reset behaviour are defined in *Sutlej-HBU
 interface*. The instances, macro wrappers, access schedule and signals between units are
 listed in *Unit connections*. The rules for batch IDs, outstanding lanes and the lane map
-that were checked on a model, and what that model leaves out, are in *Protocol model*.
+that were checked on a model, and what that model leaves out, are in
+*Protocol model checks*.
 
 Life of a ray
 -------------
@@ -114,7 +115,7 @@ interface allows.
 A bin closes when it holds 32 candidates, when its age reaches ``AGE_LIMIT``, or when the
 unit must make room, by the rules under Bins and ageing in *Sutlej-HBU interface*. The
 two rules that make room close the oldest open bin, and only when nothing else will. With
-every new ray a new material, the 64 bins fill in 128 cycles, and without the rule for a
+every new ray a new material, the 32 bins fill in 64 cycles, and without the rule for a
 full table the intake would wait until bin 0 aged out. The conditions on the rule for
 held slots matter as much. If a bin closed each time the slots ran out, every batch would
 hold one lane. One batch ID then carries one ray for a round trip of about 134 cycles,
@@ -969,7 +970,7 @@ clock to output.
 Paths to watch
 ~~~~~~~~~~~~~~
 
-- The bin lookup and update, which is a 64-way compare of 16 bits, the pick of the first
+- The bin lookup and update, which is a 32-way compare of 16 bits, the pick of the first
   free entry and the table write, all in one cycle. Its results end on D pins behind the
   table gate.
 - The fan-out from the registered lane row to 256 slot entries in R3.

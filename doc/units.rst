@@ -132,7 +132,7 @@ Every wrapper has the same ports, with ``W`` the word width and ``A`` the addres
    * - ``bist_addr``
      - in
      - 8
-     - BIST address; the 64-word wrapper takes no access when bits 7:6 are not zero
+     - BIST address. The 64-word wrapper takes no access when bits 7:6 are not zero
    * - ``bist_data``
      - in
      - 1
@@ -232,7 +232,7 @@ Signals between units
    * - ``lookup_fire``, ``lookup_slot[7:0]``
      - intake
      - binning, resume
-     - I1 takes the ray into ``lookup_slot``; the bin table updates
+     - I1 takes the ray into ``lookup_slot``, and the bin table updates
    * - ``tag_write_data[12:0]``
      - intake
      - resume
@@ -259,7 +259,7 @@ Signals between units
        ``bin_take_count[5:0]``, ``bin_take_material[15:0]``
      - dispatch, binning
      - binning, dispatch
-     - a closed bin is offered from registers; ``bin_take`` takes it in an even cycle
+     - a closed bin is offered from registers. ``bin_take`` takes it in an even cycle
        and frees its entry
    * - ``bins_in_use[6:0]``
      - binning
@@ -273,8 +273,9 @@ Signals between units
    * - ``batch_in_flight[63:0]``, ``batch_generation[63:0]``
      - dispatch
      - return
-     - per batch ID: in flight, current generation. Both change at the edge that puts
-       the header on the port, so an ID is in flight from its header's cycle
+     - the in-flight bit and current generation of each batch ID. Both change at the
+       edge that puts the header on the port, so an ID is in flight from its header's
+       cycle
    * - ``batch_retire``, ``batch_retire_id[5:0]``
      - return
      - dispatch
@@ -295,14 +296,14 @@ Signals between units
    * - ``row_write``
      - dispatch
      - return
-     - write ``row_slots`` to the lane map at ``row_batch`` in this cycle; it wins over a
-       verdict read
+     - write ``row_slots`` to the lane map at ``row_batch`` in this cycle. The write wins
+       over a verdict read
    * - ``slot_ready[255:0]``, ``slot_verdict[511:0]``
      - return
      - resume, binning
-     - slot table: the ray waits for resume, and its verdict in two bits (1 accept, 2
-       terminate, 3 ignore or the reserved code, 0 while no verdict waits). A slot is
-       ready when either bit is set, and both clear together.
+     - slot table, with a ready bit while the ray waits for resume and its verdict in
+       two bits (1 accept, 2 terminate, 3 ignore or the reserved code, 0 while no
+       verdict waits). A slot is ready when either bit is set, and both clear together.
    * - ``slot_pick``, ``slot_pick_id[7:0]``
      - resume
      - return
@@ -333,7 +334,7 @@ Signals between units
    * - ``bist_active``
      - BIST
      - intake, state store, dispatch, return
-     - the memory test owns the macros; functional readies are 0
+     - the memory test owns the macros, and functional readies are 0
    * - ``bist_status[31:0]``
      - BIST
      - registers

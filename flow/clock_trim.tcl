@@ -1,12 +1,13 @@
-# Clock trim on global-route parasitics
-# Sourced by flow/global_route.tcl once the design is routed globally. The
-# arrival is the late one at SS divided by the late derate, which reads about
-# 9 ps later than the clock report's midpoint in a session of SS alone.
+# Clock trim procedures
 set trim_clock clk
 if {![info exists trim_latest]} {
   set trim_latest $::env(CLOCK_TRIM_LATEST_PS)
   set trim_earliest [expr {$trim_latest - $::env(CLOCK_TRIM_WINDOW_PS)}]
 }
+
+# Take arrivals without the late derate
+# The late arrival at SS over the derate reads about 9 ps later than the clock
+# report's midpoint in a session of SS alone.
 set trim_derate 1.05
 
 proc trim_driver {net} {
@@ -33,8 +34,8 @@ proc trim_output {inst} {
 }
 
 # Walk the tree below the trunk
-# Every tree cell gets the clock pins of the flops below it. Macro clock pins
-# and the gates' own pins are not judged, as in the clock report.
+# Macro clock pins and the gates' own pins are not judged, as in the clock
+# report.
 proc trim_walk {net depth} {
   set pins {}
   set height 0
@@ -68,8 +69,7 @@ proc trim_arrival {pin} {
   return [expr {[get_property $pin arrival_max_rise] / $::trim_derate}]
 }
 
-# Cost of a set of flops outside the window
-# Arrivals are cached by pin name, and shift is added to each.
+# Cost of flops outside the window
 proc trim_cost {names {shift 0.0}} {
   set cost 0.0
   set low inf
@@ -89,7 +89,7 @@ proc trim_refresh {names} {
   }
 }
 
-# Pins that stand for a cell's flops: the earliest, the latest and a few between
+# Sample a cell's flops
 proc trim_sample {names} {
   set sorted [lsort -command {apply {{a b} {expr {$::trim_cache($a) < $::trim_cache($b) ? -1 : 1}}}} $names]
   set count [llength $sorted]
@@ -117,7 +117,7 @@ proc trim_summary {label} {
           $label [llength $::trim_all] $low $high [expr {$high - $low}] $outside $::trim_earliest $::trim_latest]
 }
 
-# Skew at the fast corner, from the early arrivals, for the log
+# Report skew at the fast corner
 proc trim_corner_summary {corner} {
   set low inf
   set high -inf
@@ -154,7 +154,7 @@ proc trim_master {master flavor} {
   return $name
 }
 
-# Mean shift of each cell's sampled flops since the given snapshot
+# Measure each cell's mean shift
 proc trim_shifts {cells before} {
   set shifts {}
   foreach name $cells {
@@ -168,11 +168,7 @@ proc trim_shifts {cells before} {
   return $shifts
 }
 
-# Slow the early cells of one level by threshold voltage
-# Every candidate cell is tried in LVT and in RVT at once, each flavor after a
-# whole estimate, and then takes the flavor that leaves its flops nearest the
-# window. A cell qualifies when its flops are all inside or below the window
-# and some are below it.
+# Slow one level's early cells by threshold voltage
 proc trim_flavors {cells} {
   set chosen {}
   foreach name $cells {
@@ -222,7 +218,7 @@ proc trim_flavors {cells} {
   return $changed
 }
 
-# Cells of one depth below the trunk, counted from the flops
+# Find the cells of one depth
 proc trim_level {height} {
   set cells {}
   foreach name [array names ::trim_height] {
@@ -234,9 +230,6 @@ proc trim_level {height} {
 }
 
 # Remove the delay buffers of late branches
-# A delay buffer whose flops are all late, and would stay inside the window
-# one delay step earlier, is taken out and its loads join its input net. Only
-# the highest such buffer on a path goes in one pass.
 proc trim_delays {step} {
   array unset ::trim_moved
   set removed 0

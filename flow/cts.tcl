@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, which no tree wire has; the
-# trunk and branches run on M5 and above, at 19 ohm/um.
+# The platform's clock estimate of 51 ohm/um fits no tree wire. The trunk and
+# branches run on M5 and above, at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
 proc um {value} {
@@ -41,9 +41,7 @@ proc driven_net {inst} {
   return NULL
 }
 
-# Find the gates on each clock's root net
-# These are the RTL's unit, table, port and macro gates; the gates that
-# synthesis inferred for single registers hang below them.
+# Find the root gates
 set root_gates {}
 foreach port {clk reg_clk} {
   foreach iterm [clock_loads [[$block findBTerm $port] getNet]] {
@@ -54,9 +52,7 @@ foreach port {clk reg_clk} {
 }
 puts "cts: [llength $root_gates] clock gates on the root nets"
 
-# Move the root gates to the middle of their loads
-# The trunk then ends in the middle of what each unit clocks, not of where
-# placement left the gates.
+# Centre the root gates on their loads
 foreach inst $root_gates {
   set loads [clock_loads [[$inst findITerm GCLK] getNet]]
   set x 0
@@ -69,8 +65,7 @@ foreach inst $root_gates {
   $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
 }
 
-# Insert a clock buffer and return it
-# The buffer takes the given loads of the net, or all of them.
+# Insert a clock buffer
 proc insert_clock_buffer {net master x y prefix {loads {}}} {
   set block [ord::get_db_block]
   if {[llength $loads] == 0} {
@@ -94,7 +89,6 @@ proc insert_clock_buffer {net master x y prefix {loads {}}} {
 set clock_buffer_count 0
 
 # Buffer each clock at its pin
-# The port then drives one input, and the root buffer drives the trunk.
 set core [$block getCoreArea]
 set fixed_buffers {}
 set root_nets {}
@@ -109,9 +103,7 @@ foreach {port master} [list clk $::env(CTS_ROOT_BUFFER) reg_clk $::env(CTS_REGIS
   puts [format "cts: %s root buffer %s at (%.1f, %.1f)" $port [$buffer getName] [um $x] [um $y]]
 }
 
-# Run the core clock's trunk to the middle of its sinks
-# The trunk runs west from the root buffer, then north or south, with a
-# buffer at every trunk step, and the tree starts from its far end.
+# Run the trunk to the sinks' middle
 set net [dict get $root_nets clk]
 set sum_x 0
 set sum_y 0
@@ -144,8 +136,6 @@ for {set step 1} {$step <= $steps} {incr step} {
 dict set root_nets clk $net
 
 # Split loads into clusters
-# Each cut halves the loads across the longer side of their box, until a
-# cluster has at most size loads within a box of side diameter.
 proc cluster {loads size diameter} {
   set xs {}
   set ys {}
@@ -166,11 +156,8 @@ proc cluster {loads size diameter} {
 }
 
 # Build one net's tree from the leaves up
-# Leaf buffers each drive one cluster of sinks; branch buffers each drive one
-# cluster of the level below, until the net's driver has few enough loads,
-# however far apart they are, or the tree has most levels. A gate's clock pin
-# loads its driver four times as much as a flop's, so leaf clusters hold
-# gates or flops, at most CTS_GATE_FANOUT gates.
+# A gate's clock pin loads its driver like four flops, so a leaf cluster holds
+# either gates or flops, and at most CTS_GATE_FANOUT gates.
 proc build_tree {net level {most 99}} {
   set size $::env(CTS_${level}_FANOUT)
   set diameter [expr {$::env(CTS_${level}_DIAMETER_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -227,12 +214,10 @@ proc build_tree {net level {most 99}} {
   return [list $buffers $levels]
 }
 
-# Split each gate into one gate per cluster of its loads
-# A clone takes the gate's clock, enable and test enable and drives one
-# cluster from its middle, so every flop sits right below its gate. A macro's
-# gate stays beside the macro's clock pin, on the register tree. Loads that are gates and loads that are flops are
-# clustered apart, so that balancing can delay the flops that have one gate
-# fewer above them.
+# Clone a gate over clusters of its loads
+# A macro's gate stays beside the macro's clock pin. Gates and flops among the
+# loads are clustered apart, so that balancing can delay the flops, which have
+# one gate fewer above them.
 proc split_gate {gate {size {}} {diameter_um {}}} {
   set block [ord::get_db_block]
   set gclk [[$gate findITerm GCLK] getNet]
@@ -294,10 +279,7 @@ proc split_gate {gate {size {}} {diameter_um {}}} {
   return $clones
 }
 
-# Split the gates that synthesis inferred
-# Each root gate then stays whole at the branch point of its unit, with the
-# unit's own tree below it, so that a unit whose gate is off stops its whole
-# branch and not only its leaves.
+# Split the inferred gates
 set clones 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst] && [lsearch $root_gates $inst] < 0} {
@@ -307,9 +289,8 @@ foreach inst [$block getInsts] {
 puts "cts: $clones clock gate clones"
 
 # Build the leaf level below each root gate
-# The root gate's clones then drive the leaf buffers themselves, with no
-# branch buffers between, so the unit's clock crosses the die on the tree
-# above the gates.
+# Only one level goes below a root gate, so the unit's clock crosses the die
+# on the tree above the gates.
 set total 0
 foreach inst $root_gates {
   set net [[$inst findITerm GCLK] getNet]
@@ -323,10 +304,8 @@ puts "cts: $total buffers below the [llength $root_gates] root gates"
 
 # Clone each root gate over its leaf buffers
 # A unit's leaves can span most of the die (the intake entries follow the
-# intake_data pins along two edges), and one gate in their middle then drives
-# over 90 fF of wire, slowly and late. Each clone takes at most
-# CTS_ROOT_GATE_FANOUT leaf buffers within CTS_ROOT_GATE_DIAMETER_UM, so gating
-# still stops whole branches.
+# intake_data pins along two edges), and one gate in their middle would drive
+# over 90 fF of wire.
 set root_clones 0
 foreach inst $root_gates {
   incr root_clones [split_gate $inst $::env(CTS_ROOT_GATE_FANOUT) $::env(CTS_ROOT_GATE_DIAMETER_UM)]
@@ -334,8 +313,6 @@ foreach inst $root_gates {
 puts "cts: $root_clones root gate clones"
 
 # Build the trees above the gates
-# The first level drives clusters of root gates, which lie further apart
-# than leaves do.
 foreach net [dict values $root_nets] {
   lassign [build_tree $net TOP] buffers levels
   incr total $buffers
@@ -344,11 +321,8 @@ foreach net [dict values $root_nets] {
 puts "cts: $total tree buffers"
 
 # Size the gates by their load
-# Every gate drives one cluster of flops or gates, so its drive follows the
-# number of loads and how far they spread. Gates that drive gates, buffers or
-# a macro's clock pin, all larger loads than a flop's, get more drive. Gates
-# move to the buffers' threshold voltage, since each adds its delay to every
-# flop below it.
+# Gates move to the buffers' threshold voltage, since each adds its delay to
+# every flop below it.
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} {
     continue
@@ -429,12 +403,9 @@ proc top_loads {net} {
 }
 
 # Give the deepest branches a short path
-# The tables whose flops sit behind a second gate are the latest sinks, and
-# every other branch gets delay buffers to meet them. Each load above the gates
-# whose latest sink lies within CTS_FAST_MARGIN_PS of the clock's latest moves
-# up one level, from its tree buffer to that buffer's driver, and so skips one
-# buffer and its wire. The target then falls, and the shallow branches need
-# fewer delay buffers.
+# The tables behind a second gate are the latest sinks, and every other branch
+# is delayed to meet them. Loads near the latest move up one level, which
+# lowers that target.
 if {$::env(CTS_FAST_MARGIN_PS) > 0} {
   # Time enables from the tree, since those that start at a port count from the
   # mean clock arrival
@@ -464,9 +435,9 @@ if {$::env(CTS_FAST_MARGIN_PS) > 0} {
       continue
     }
 
-    # Keep a gate whose enable cannot lose a level of clock delay
-    # Lifting a gate brings its clock edge earlier by about one tree level, and
-    # its enable path loses that much setup slack.
+    # Keep gates with short enable slack
+    # Lifting a gate brings its clock edge about one tree level earlier, and its
+    # enable loses as much setup slack. Delay moved behind a gate does the same.
     set inst [$iterm getInst]
     if {[is_clock_gate $inst]} {
       set slack [get_property [get_pins [[$inst findITerm ENA] getName]] slack_max]
@@ -519,14 +490,10 @@ if {$::env(CTS_FAST_MARGIN_PS) > 0} {
   detailed_placement
 }
 
-# Delay the given loads of a net by a number of delay buffers
-# The loads share the chain, and its last step is split so that no delay
-# buffer drives more than CTS_DELAY_FANOUT flops or one gate. A BUFx2 that
-# drives a whole leaf cluster is twice as slow as the step that balancing
-# counts on, and every such branch then ends up later than the target. The
-# clock pin of a DC gate or a macro is as large as four flops' together, so
-# its last delay buffer is CTS_DELAY_GATE_BUFFER, and tree buffers share one
-# CTS_DELAY_TREE_BUFFER.
+# Delay loads by a chain of buffers
+# The last step is split so that no delay buffer drives more than
+# CTS_DELAY_FANOUT flops or one gate. A BUFx2 that drives a whole leaf cluster
+# is twice as slow as the step that balancing counts on.
 proc load_points {loads} {
   set points {}
   foreach iterm $loads {
@@ -589,10 +556,7 @@ proc add_delay {net loads steps} {
   incr ::delay_buffers [expr {$steps - 1 + [llength $groups]}]
 }
 
-# Count the delay buffers that a branch needs
-# The first buffer in front of a load drives the load itself, and each further
-# one drives only the next buffer's input, so the two are counted apart. A
-# branch gets a buffer once it is early by 1 - rounding of its delay.
+# Count a branch's delay buffers
 proc delay_steps {needed chained rounding} {
   if {$chained} {
     return [expr {max(0, int(floor($needed / $::delay_middle + $rounding)))}]
@@ -613,14 +577,12 @@ proc delay_estimate {steps chained} {
   return [expr {$::delay_last + ($steps - 1) * $::delay_middle}]
 }
 
-# Find the gates that are clocked early, and by how much
-# These are the gates of the macros, CTS_EARLY_PS early, and those that
-# CTS_EARLY_GATES names, of the registers that capture input ports,
-# CTS_PORT_EARLY_PS early. Their hold is set outside the tree, by the macros'
-# hold time and by the ports' zero minimum input delay, while their setup
-# slack is ample. The macros' long clock-to-output keeps hold on their outputs.
-# Sign-off holds registers on port paths within 62.5 ps (5% of the period) of
-# the mean clock arrival, so the port registers move less than that.
+# Find the early gates
+# Macro gates are clocked CTS_EARLY_PS early and the gates of the input port
+# registers CTS_PORT_EARLY_PS early, because their hold is set by the macros'
+# hold time and by the ports' zero minimum input delay, and their setup slack
+# is ample. Sign-off holds port registers within 62.5 ps of the mean clock
+# arrival, so they move less than the macro gates.
 proc drives_macro {net} {
   foreach iterm [clock_loads $net] {
     set load [$iterm getInst]
@@ -656,10 +618,7 @@ proc early_ps {inst} {
   return 0
 }
 
-# Tell whether a root gate's enable can lose a delay step
-# A delay moved behind a gate brings the gate's clock edge earlier by the step,
-# and its enable path loses as much setup slack. It moves only where
-# CTS_BEHIND_SLACK_PS remains at SS.
+# Check a root gate's enable slack
 proc enable_keeps {inst delay} {
   if {![string match ICG* [[$inst getMaster] getName]] || $::env(CTS_BEHIND_SLACK_PS) < 0} {
     return 0
@@ -668,14 +627,9 @@ proc enable_keeps {inst delay} {
   return [expr {$slack - $delay >= $::env(CTS_BEHIND_SLACK_PS)}]
 }
 
-# Delay every early branch below a net
-# A gate whose latest sink is early gets delay buffers at its clock pin, and
-# its own branches are then judged with that delay added. Tree buffers get no
-# delay at their inputs, since a small buffer in front of a large one slows
-# its edge as well, and the added delay then overshoots. Flops below a gate
-# share the gate's delay, since they differ from each other by their wires
-# only; early gates and flops on one net share one delay chain for each
-# number of steps. Early gates are balanced to CTS_EARLY_PS before the rest.
+# Delay the early branches below a net
+# Tree buffers get no delay at their inputs, since a small buffer in front of
+# a large one also slows its edge and the delay overshoots.
 proc balance {net target shift rounding {above 1}} {
   set driver_master ""
   set chained 0
@@ -733,11 +687,8 @@ proc balance {net target shift rounding {above 1}} {
 
   # Delay the root gates on their gated side
   # Delay buffers in front of a root gate run while its unit sleeps, so they
-  # go behind the gate instead, which then drives one buffer and shrinks. A
-  # gate that drove tree buffers or a macro now drives a delay buffer that
-  # takes its load, and the small gate and that buffer together add about one
-  # step, so the chain is a step shorter. A gate that needs one step keeps it
-  # in front only where its enable cannot spare the step.
+  # go behind the gate, which then drives one buffer and shrinks. The small
+  # gate and its new buffer add about one step, so the chain is a step shorter.
   foreach item $below {
     lassign $item inst steps
     set child [driven_net $inst]
@@ -753,9 +704,6 @@ proc balance {net target shift rounding {above 1}} {
 }
 
 # Measure the delay buffers
-# A buffer's delay runs from its input to the latest load of its output, wire
-# included. The medians of the buffers that end a chain and of those inside
-# one serve the next round.
 proc measure_delays {} {
   set last {}
   set middle {}
@@ -791,10 +739,8 @@ proc measure_delays {} {
 }
 
 # Balance each clock to its latest sink
-# The first round counts every buffer as the nominal step and rounds down, so
-# it never overshoots. Later rounds take the measured delays, round up from
-# CTS_DELAY_ROUNDING of a buffer, and keep the first round's target, so that a
-# branch that overshoots does not raise the target for the whole clock.
+# Later rounds keep the first round's target, so that a branch that overshoots
+# does not raise the target for the whole clock.
 set_propagated_clock [all_clocks]
 set delay_last $::env(CTS_DELAY_STEP_PS)
 set delay_middle $::env(CTS_DELAY_STEP_PS)
@@ -824,9 +770,8 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
 estimate_parasitics -placement
 
 # Reorder the scan chains by leaf clock net
-# Each chain keeps its flops, its ends and its clock. Consecutive flops on one
-# leaf net see no skew, so shift hold then needs no buffer; between leaf nets
-# the chain prefers a later launch than capture.
+# Consecutive flops on one leaf net see no skew, so shift hold needs no buffer.
+# Between leaf nets the chain prefers a later launch than capture.
 proc is_data_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match BUF* $master] || [string match HB* $master]}]
@@ -1035,7 +980,7 @@ while {$found} {
 puts "cts: removed $removed buffers without loads"
 
 # Time with the built trees
-# The constraints are read again so that port delays follow the mean clock
+# Read the constraints again, because port delays follow the mean clock
 # arrival, which only a built tree gives.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -1045,16 +990,15 @@ report_clock_skew -hold -digits 1
 
 # Repair setup, then hold at both corners
 # Hold is repaired to a margin, since the SRAM views are typical only and
-# sign-off extracts the wires afresh. The constraints hold scan_en and
-# test_mode at 0, which keeps repair_design off their nets, while the gate
-# clones hang their SE pins there without buffers: their case analysis is
-# lifted while slew and capacitance are repaired.
+# sign-off extracts the wires afresh. The case analysis on scan_en and
+# test_mode is lifted for the slew and capacitance repair, because the gate
+# clones hang their SE pins on those nets without buffers.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
-# Report the root gates whose enables are short of the margin
+# Report short root gate enables
 set short 0
 set worst inf
 foreach port {clk reg_clk} {

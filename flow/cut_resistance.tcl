@@ -1,9 +1,7 @@
 # Via resistance for extraction
 # The technology LEF gives no cut layer a resistance, so the extractor would
-# count every via at 0 ohm. Each cut layer takes the platform's own figure
-# from setRC.tcl (kohm per cut), as sign-off's extraction does; without it,
-# 13 pins that the ECO saw within the slew limit at SS were over it at
-# sign-off (run R10).
+# count every via at 0 ohm. Each cut layer takes the figure from the
+# platform's setRC.tcl, as sign-off's extraction does.
 set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set cut_layers 0
 foreach line [split [read $channel] "\n"] {

@@ -3,20 +3,19 @@ set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/scan_stitch.odb
 source [file dirname [info script]]/load.tcl
 
-# Free the test inputs for repair
+# Lift the test case analysis for repair
 # The constraints hold scan_en and test_mode at 0, which keeps buffer_ports and
 # repair_design off their nets. Left so, scan_en reaches every flop and clock
 # gate through one unbuffered net.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Buffer the ports
-# This waits for stitching, which gives scan_in and scan_out their loads and drivers.
+# This waits for stitching, which gives scan_in and scan_out their loads.
 buffer_ports
 set block [ord::get_db_block]
 
-# Keep the pass-through port buffers in their stage's fence
-# They start on their pins, outside the core, so each is moved into the fence
-# level with its pin before legalisation.
+# Move the bus port buffers into their fences
+# They start on their pins, outside the core and outside the fence.
 foreach {group_name port_prefix} {tex_stage1 tex_in_ tex_stage2 tex_out_} {
   set group [$block findGroup $group_name]
   set fence [lindex [[$group getRegion] getBoundaries] 0]
@@ -66,7 +65,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Check that every macro lies in the core, on the grid and clear of the others
+# Check the macros
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
@@ -123,9 +122,9 @@ if {$unpowered > 0} {
   error "detail_place: $unpowered supply pins unconnected"
 }
 
-# Check that every endpoint is constrained and every register clocked
-# Inputs without a delay are left to the port budget check of sign-off, because
-# the resets are bounded by set_max_delay alone.
+# Check constraints and clocks
+# Inputs without a delay are left to sign-off's port budget check, because the
+# resets are bounded by set_max_delay alone.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]

@@ -1,6 +1,4 @@
-# Hold ECO on the routed design
-# flow/eco_extract.tcl has named the nets and extracted the wires in a session
-# of its own, since the extractor changes the wires that it reads.
+# Hold ECO
 set flow_dir $::env(FLOW_DIR)
 set eco_dir $flow_dir/eco
 read_db $eco_dir/named.odb
@@ -28,7 +26,7 @@ eco_buffer_far_loads eco_slew
 eco_repair_design
 eco_repair_timing $::env(HOLD_MARGIN_PS)
 
-# Route again the nets that the detailed router left markers on
+# Unroute the nets with markers
 set marked {}
 if {[file exists $report_dir/route_drc.rpt]} {
   set channel [open $report_dir/route_drc.rpt]
@@ -52,8 +50,6 @@ eco_place_changed $old_insts [lsort -unique $marked]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: global routing of the changed nets done"
 
-# Save the placed and globally routed ECO
-# Detailed routing runs in flow/eco_route.tcl, a session of its own for each
-# start, because a start that stops leaves the router's markers behind.
+# Save the placed ECO
 write_db $eco_dir/placed.odb
 puts "eco: wrote $eco_dir/placed.odb"

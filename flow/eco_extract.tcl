@@ -1,9 +1,4 @@
-# Extract the routed wires for the hold ECO
-# The extractor rewrites the router's patches in the wires that it reads, and a
-# detailed route that starts from such a database finds millions of markers
-# and nets whose pins no longer meet. So this session only names the nets,
-# saves the database before it extracts, and writes the parasitics; the ECO
-# reads both in a session of its own.
+# Extraction for the hold ECO
 set flow_dir $::env(FLOW_DIR)
 set eco_dir $flow_dir/eco
 file mkdir $eco_dir
@@ -12,8 +7,10 @@ set block [ord::get_db_block]
 
 # Give clock nets names of their own
 # The tree stage names each clock net after its driver. A SPEF node of such a
-# net reads as a pin of the instance, so the timer would drop its parasitics,
-# and Verilator rejects an instance and a net of one name.
+# net reads as a pin of the instance, so the timer would drop its parasitics.
+# The database is saved before extraction, because the extractor rewrites the
+# router's patches in the wires that it reads, and a detailed route from such
+# a database finds millions of markers.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -25,8 +22,7 @@ foreach net [$block getNets] {
 puts "eco_extract: renamed $renamed nets that shared an instance's name"
 write_db $eco_dir/named.odb
 
-# Extract
-# The platform's rules give one extraction, which stands in both corners.
+# Extract for both corners
 source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

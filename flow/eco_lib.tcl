@@ -1,7 +1,4 @@
-# Procedures of the ECO rounds
-# flow/eco.tcl (the first round, on the routed wires) and flow/eco_slew.tcl
-# (later rounds, on the wires that the ECO routed) source this file after
-# flow/load.tcl.
+# ECO procedures
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -11,7 +8,7 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Note each placed cell's status, master and location
+# Note the placed cells
 proc eco_note_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -20,11 +17,7 @@ proc eco_note_cells {} {
   return $cells
 }
 
-# Pins over a share of the slew limit
-# Returns the report lines of report_check_types with the limit set to share
-# times ECO_SLEW_LIMIT_PS, and sets the limit back. The constraints hold
-# scan_en and test_mode at 0, so the caller lifts that case analysis first
-# where the scan enable nets count.
+# List pins over a share of the slew limit
 proc eco_slew_report {share} {
   set slew_limit $::env(ECO_SLEW_LIMIT_PS)
   set_max_transition [expr {$share * $slew_limit}] [current_design]
@@ -42,13 +35,9 @@ proc eco_slew_report {share} {
 }
 
 # Buffer the far loads of nets with a fast driver
-# repair_design leaves a net whose driver's edge is fast, although on a long net
-# the wire can slow the edge at the far loads past the limit (R10b: 0.133 ns out
-# of a BUFx5, 0.333 ns at loads 35 um away, against 0.32 ns at SS). So before
-# that repair, while every net still has its extracted wires, each load over 95%
-# of the limit on a net whose driver is under half of it is buffered, with the
-# loads of that net within ECO_SLEW_RADIUS_UM of the slow loads' middle. The
-# buffers are named prefix_N. Returns the number of buffers.
+# repair_design leaves a net whose driver's edge is fast, although on a long
+# net the wire can slow the edge at the far loads past the limit. Each load
+# over 95% of the limit on a net whose driver is under half of it is buffered.
 proc eco_buffer_far_loads {prefix} {
   set block [ord::get_db_block]
   set slew_limit $::env(ECO_SLEW_LIMIT_PS)
@@ -96,7 +85,7 @@ proc eco_buffer_far_loads {prefix} {
         lappend loads $iterm
       }
 
-      # Take the near loads that are not slow along
+      # Add the near loads
       foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
         if {![$iterm isInputSignal] || [lsearch -exact $taken $iterm] >= 0} {
           continue
@@ -121,20 +110,15 @@ proc eco_buffer_far_loads {prefix} {
 }
 
 # Repair slew, capacitance and fanout
-# The constraints hold scan_en and test_mode at 0, which keeps repair_design off
-# their nets, and the tree stage hangs the SE pins of its clock gate clones on
-# those nets without buffers. Slew is repaired 5% inside the limit, since the
-# nets that the ECO routes again change their wires after this repair.
+# Slew is repaired 5% inside the limit, since the nets that the ECO routes
+# again change their wires after this repair.
 proc eco_repair_design {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Repair setup, then hold, on the routed wires
-# Extracted wires can read a few ps worse than the estimate at global routing,
-# and the hold buffers add load, so setup is repaired first. Hold is repaired
-# to hold_margin ps.
+# Repair setup, then hold
 proc eco_repair_timing {hold_margin} {
   repair_timing -setup -repair_tns 100
   unset_dont_use $::env(CTS_HOLD_BUFFERS)
@@ -142,10 +126,7 @@ proc eco_repair_timing {hold_margin} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Place the new and resized cells and unroute their nets
-# Every other routed cell is locked while they are legalised, so that only
-# their nets lose their wires. extra_nets are further nets to route again.
-# Returns the number of nets to route again.
+# Place the changed cells and unroute their nets
 proc eco_place_changed {old_insts extra_nets} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -204,12 +185,9 @@ proc eco_place_changed {old_insts extra_nets} {
 }
 
 # Drive a slow net harder
-# repair_design judges a net by its own wire estimate, and a net that the router
-# has detoured is far longer than that (R11b: net18796, a BUFx2 with six loads,
-# 67.8 um of half perimeter and 209.0 um of wire, 0.368 ns at SS), so it leaves
-# the net alone. Its driver becomes the weakest cell of the same function and
-# threshold voltage with at least twice its drive, or the strongest there is.
-# Returns 1 when the driver was swapped.
+# repair_design judges a net by its own wire estimate and leaves a net that the
+# router has detoured far beyond it. The driver becomes the weakest cell of the
+# same function and threshold voltage with at least twice its drive.
 proc eco_upsize_driver {driver} {
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]

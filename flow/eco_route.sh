@@ -1,10 +1,10 @@
 #!/bin/bash
-# ECO detailed routing, one session a start, and the slew rounds
+# ECO routing rounds
 
-# Route in detail, in a new session after a pin without access point
-# flow/eco_route.tcl exits with 3 once it has listed the nets of such pins. The
-# list stays for later rounds, because on R11's database each round's first
-# start stopped on the same pin.
+# Route in detail, restarting after a stop
+# flow/eco_route.tcl exits with 3 after a pin without access point. Its list of
+# nets stays for later rounds, because each round's first start has stopped on
+# the same pin.
 rm -f "$FLOW_DIR/eco/retry_nets.txt"
 route() {
   for start in 1 2 3 4 5; do
@@ -23,7 +23,7 @@ route() {
   return 1
 }
 
-# Read the routed wires again after each routing
+# Run the slew rounds
 # flow/eco_slew.tcl exits with 4 when it has placed a further round.
 round=1
 while true; do

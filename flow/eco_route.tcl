@@ -8,12 +8,11 @@ set block [ord::get_db_block]
 set report_dir $flow_dir/reports
 set retry_file $eco_dir/retry_nets.txt
 
-# Route again the nets of earlier starts' pins without access point
+# Unroute the nets of pins without access
 # The router can stop on a pin without access point (DRT-1231) of a net that
-# the ECO did not touch. Such a net loses its wires, keeps its guides, and the
-# router starts again in a new session. In run R11 a start within the same
-# session kept the 3,044 markers of the stopped one to its end, and spent its
-# passes on them, although none was in the wires.
+# the ECO did not touch. Such a net loses its wires and keeps its guides, and
+# the router starts again in a new session, because a start within the same
+# session keeps the stopped start's markers to its end.
 if {[file exists $retry_file]} {
   set channel [open $retry_file]
   foreach name [split [string trim [read $channel]] "\n"] {

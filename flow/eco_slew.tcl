@@ -1,13 +1,4 @@
-# ECO slew round on the wires that the ECO routed
-# The first round (flow/eco.tcl) repairs slew on the wires of the route stage.
-# The nets that it changes lose their wires, and the router can give them
-# longer ones: in run R11 six such nets came back 38 to 123 um longer and left
-# 94 pins over the slew limit at SS. flow/eco_route.tcl has extracted the ECO's
-# wires after routing them; this session reads them and, while a pin is over
-# the limit and rounds remain, buffers far loads, repairs design rules and
-# timing again, places the changes and routes their nets globally. It exits
-# with status 4 when the placed database waits for detailed routing, and with
-# 0 when nothing is over the limit or no round remains.
+# ECO slew round
 set flow_dir $::env(FLOW_DIR)
 set eco_dir $flow_dir/eco
 set round $::env(ECO_ROUND)
@@ -24,7 +15,9 @@ foreach corner $corners {
 }
 set_propagated_clock [all_clocks]
 
-# Count the pins over the limit, the scan enable nets among them
+# Count the pins over the limit
+# The nets that the ECO changed come back from the router with new wires, which
+# can be far longer than the ones the repair saw.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set over [eco_slew_report 1.0]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -39,10 +32,8 @@ if {$round > $::env(ECO_SLEW_ROUNDS)} {
   exit 0
 }
 
-# Repair as the first round does, hold to no margin
-# The first round has repaired hold to HOLD_MARGIN_PS on estimates of the
-# wires it changed; here only a hold miss is repaired, so that the round
-# changes few nets.
+# Repair, with hold to no margin
+# Only a hold miss is repaired, so that the round changes few nets.
 set old_insts [eco_note_cells]
 global_route -start_incremental
 eco_buffer_far_loads eco_slew${round}

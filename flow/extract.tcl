@@ -6,8 +6,6 @@ file mkdir $views_dir
 read_db $flow_dir/final.odb
 
 # Extract with the platform's rules
-# The routed database and DEF are written before this, since extraction drops
-# the router's patches from the session's database.
 source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

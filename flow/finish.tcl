@@ -5,11 +5,12 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 
 # Fill the rows
-# Filler only, no decap: decap placed after routing can break spacing to wires.
+# Only fillers go in, because decap placed after routing can break spacing to
+# wires.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
-# Connect supplies of every cell, fill included
+# Connect supplies
 global_connect
 
 # Check that every net is routed
@@ -18,8 +19,7 @@ if {![design_is_routed]} {
 }
 
 # Give clock nets names of their own
-# The tree stage names each clock net after its driver, and Verilator rejects
-# an instance and a net of one name.
+# Verilator rejects an instance and a net of one name.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

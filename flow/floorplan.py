@@ -66,7 +66,7 @@ if others:
 
 # Size the core
 # Flops grow to their scan twins, and the tree and hold repair add cells that
-# synthesis does not have, so both are counted before the utilisation is applied.
+# synthesis does not have, so both are counted before utilisation is applied.
 cell_area = 0.0
 macro_area = 0.0
 scan_growth = 0.0
@@ -109,12 +109,11 @@ def size(name):
 
 # Place the state banks
 # The pins lie on the left edge of the master, so the west bank of each pair is
-# mirrored and both banks of a pair look into the channel between them.
+# mirrored.
 bank_width, bank_height = size(s.STATE_BANKS[0])
 north_y = core - bank_height
 pair_width = 2 * bank_width + s.CHANNEL_WIDTH
-# The rows beside the outer banks keep EDGE_CLEARANCE after the keep-out is cut,
-# so they hold the pass-through fences and get taps.
+# Keep tap rows beside the outer banks
 outer = s.EDGE_CLEARANCE + 2 * s.KEEP_OUT
 pair_x = [outer, core - outer - pair_width]
 channels = []
@@ -125,23 +124,18 @@ for pair, x in enumerate(pair_x):
     channels.append((x + bank_width, x + bank_width + s.CHANNEL_WIDTH))
 
 # Place the candidate banks
-# They stand in the south-west corner, one above the other, facing dispatch, with
-# the two keep-outs between them. Bank 1's pin rd_out[0] lies 48 nm above its
-# lower edge, and with bank 1 stacked directly on bank 0 every wire to that pin
-# broke M4 spacing to bank 0 (the one router marker of R07 and R09).
+# The two keep-outs stay between them, because bank 1's pin rd_out[0] lies
+# 48 nm above its lower edge, and with bank 1 stacked directly on bank 0 every
+# wire to that pin broke M4 spacing to bank 0.
 cand_width, cand_height = size(s.CANDIDATE_BANKS[0])
 for n, name in enumerate(s.CANDIDATE_BANKS):
     place_macro(name, 0.0, n * (cand_height + 2 * s.KEEP_OUT), "MY")
 
 # Place the lane map
-# It stands at the south edge between the dispatch and verdict pins and faces return matching.
 lane_width, lane_height = size(s.LANE_MAP)
 place_macro(s.LANE_MAP, core / 2 - lane_width / 2, 0.0, "MY")
 
 # Place the link RAM and commit bank
-# They stand back to back just above the lane map, with only the two keep-outs
-# between them. The link RAM faces dispatch and binning to the west, and the
-# commit bank faces resume and return matching to the east.
 link_width, link_height = size(s.LINK_RAM)
 centre_y = lane_height + 2 * s.KEEP_OUT
 place_macro(s.LINK_RAM, core / 2 - link_width, centre_y, "R0")
@@ -155,11 +149,9 @@ tcl(f"cut_rows -halo_width_x {s.KEEP_OUT} -halo_width_y {s.KEEP_OUT} -row_min_wi
 tcl(f"tapcell -distance {s.TAP_DISTANCE} -tapcell_master {s.TAP_MASTER} -endcap_master {s.TAP_MASTER}")
 
 # Keep room for hold buffers at the macro pins
-# Fixed one-site fillers reserve the buffers' area in a strip in front of each
-# pin edge, spread over HOLD_STRIP_FILL of the strip, and the placement stage
-# removes them before legalising. The buffers that hold repair puts on macro
-# inputs then land beside their pins. A partial placement blockage would serve
-# too, but the placer charges its area to every fence and finds the fences full.
+# Fixed fillers reserve the strip, and the placement stage removes them before
+# legalising. A partial placement blockage would serve too, but the placer
+# charges its area to every fence and finds the fences full.
 buffer_area = master_area(find_master(s.HOLD_BUFFER_MASTER))
 filler = find_master(s.HOLD_ROOM_MASTER)
 site = filler.getWidth()
@@ -194,8 +186,6 @@ for name, inst in macros.items():
 print(f"floorplan: {fillers} fillers reserve {s.HOLD_STRIP_FILL:.0%} of the strips")
 
 # Fence the pass-through stages
-# Stage 1 sits by the west edge and stage 2 by the east edge, each as tall as
-# the north macro row, so the 512 wires cross the banks once on M6.
 row_height = block.getRows()[0].getSite().getHeight() / dbu
 fence_x = {"tex_stage1": (0.0, s.FENCE_WIDTH), "tex_stage2": (core - s.FENCE_WIDTH, core)}
 for region_name, prefix in s.TEX_STAGES.items():
@@ -210,7 +200,7 @@ for region_name, prefix in s.TEX_STAGES.items():
         sys.exit(f"floorplan: no instances under {prefix}")
     member_names = {inst.getName() for inst in members}
 
-    # Fence the clock gates that clock only this stage
+    # Fence the stage's clock gates
     for inst in block.getInsts():
         if not inst.getMaster().getName().startswith("ICG"):
             continue
@@ -259,14 +249,12 @@ def place_row(pins, side, start, end, layers):
     print(f"floorplan: {len(pins)} pins on the {side} edge from {start:.1f} to {end:.1f} um")
 
 
-# Snapping each pin to its track is expected, so its note is left out
+# Silence the pin snapping note
 tcl("suppress_message PPL 70")
 vertical = s.VERTICAL_PIN_LAYERS
 horizontal = s.HORIZONTAL_PIN_LAYERS
 
-# Traversal state bits above the channels
-# Bank n carries state bits 128n to 128n+127 of both payloads, spread from the
-# bank's outer edge to the middle of its channel.
+# Traversal state bits above their banks
 for pair, (channel_west, channel_east) in enumerate(channels):
     middle = (channel_west + channel_east) / 2
     spans = [(channel_west - bank_width, middle), (middle, channel_east + bank_width)]

@@ -12,8 +12,7 @@ top = os.environ["TOP"]
 def_file = f"{flow_dir}/final.def"
 gds_file = f"{flow_dir}/final.gds"
 
-# The fakeram macros come with LEF and Liberty only, so they stay empty
-# cells that sign-off treats as black boxes.
+# Macros without layout
 EMPTY_ALLOWED = re.compile(r"fakeram")
 
 # Load the platform's technology and layer map
@@ -24,13 +23,13 @@ lefdef = options.lefdef_config
 
 # Name the LEFs by absolute path
 # The platform's .lyt names its technology LEF relative to the DEF's folder, and
-# a DEF read from anywhere else loses its vias with no more than a warning.
+# a DEF read from anywhere else loses its vias with only a warning.
 lefdef.lef_files = [os.environ["TECH_LEF"], *os.environ["SC_LEFS"].split(), *os.environ["MACRO_LEFS"].split()]
 for lef in lefdef.lef_files:
     if not os.path.exists(lef):
         sys.exit(f"gds: no LEF {lef}")
 
-# Leave out placement blockages and fences, which are not mask layers
+# Leave out blockages and fences
 lefdef.produce_placement_blockages = False
 lefdef.produce_regions = False
 
@@ -82,9 +81,8 @@ for cell in stream.each_cell():
 for name in empty:
     print(f"gds: {name} stays empty, as the kit has no layout for it")
 
-# Check that the routing's vias came through
-# Vias that the DEF places are cells named VIA_*, so each via layer from V1 to
-# V7 must have some; a lost technology LEF leaves them empty.
+# Check that the vias came through
+# A lost technology LEF leaves the via layers empty.
 top_cell = stream.top_cell()
 via_layers = {f"V{n}": stream.find_layer(21 if n == 1 else 10 * n + 5, 0) for n in range(1, 8)}
 cuts = dict.fromkeys(via_layers, 0)

@@ -5,10 +5,9 @@ set corners ss
 source [file dirname [info script]]/load.tcl
 
 # Drop synthesis buffers
-# Repair buffers the nets again once cells have locations.
 remove_buffers
 
-# Place
+# Place with padding
 # Every cell is padded by two sites a side during global placement only. The
 # slot fan-out of return matching otherwise packs 20 pins/um2 east of the lane
 # map, which the detailed router cannot clear on M2 to M4.

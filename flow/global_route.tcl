@@ -1,4 +1,4 @@
-# Global routing and the clock trim
+# Global routing
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/$::env(ROUTE_INPUT).odb
 set ::clock_tree_built 1
@@ -7,19 +7,17 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Leave room on the lower layers
-# Cell pins crowd M2 and M3, so global routing keeps more of their tracks free
-# for the detailed router's pin access. M4 to M7 keep less: at 0.20 there, the
-# router's overflow passes detoured clock branch nets to up to 3.7 times their
-# half perimeter while M5 to M7 stayed under 35% used, and clock arrival at the
-# intake entry registers rose by 157 ps over the tree's estimate.
+# M2 and M3 keep tracks free for pin access. M4 to M7 keep little, because at
+# 0.20 the overflow passes detoured clock branch nets to up to 3.7 times their
+# half perimeter while M5 to M7 stayed under 35% used.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.10
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # Route globally
-# Congestion that global routing cannot clear stops the stage here, since the
-# detailed router would only spend hours on it.
+# Overflow stops the stage, since the detailed router would only spend hours
+# on it.
 if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
   write_db $flow_dir/route_failed.odb
   error "route: global routing left overflow, see $report_dir/route_congestion.rpt ($message)"
@@ -28,11 +26,7 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $rep
 if {$::env(ROUTE_STEP) ne "repair"} {
   # Trim the clock tree on the routed wires
   # Skew on global-route parasitics tracks the extracted skew, while skew on
-  # placement estimates does not. The first session takes the delay buffers out
-  # of late branches, the second slows early branches by threshold voltage,
-  # which keeps every footprint and pin, and the third repairs. Each session
-  # routes afresh from the database that the one before saved, because a cell
-  # swap leaves the timer without parasitics on its nets.
+  # placement estimates does not.
   source [file dirname [info script]]/clock_trim.tcl
   trim_build
   trim_measure
@@ -56,7 +50,7 @@ if {$::env(ROUTE_STEP) ne "repair"} {
   exit
 }
 
-# Report the clock arrivals on the new routes
+# Report the clock arrivals
 source [file dirname [info script]]/clock_trim.tcl
 trim_build
 trim_measure
@@ -64,12 +58,10 @@ trim_summary [expr {$::env(ROUTE_INPUT) eq "cts" ? "global route" : "repair"}]
 trim_corner_summary ff
 
 # Repair with global route parasitics
-# Hold waits for the extracted wires of the ECO stage, since each hold buffer
-# here reroutes its nets globally and the repair ran for over half an hour
-# without finishing. The constraints hold scan_en and test_mode at 0, which
-# keeps repair_design off their nets; the tree stage's repair of those nets on
-# placement estimates left 686 SE pins of gate clones over the slew limit at SS
-# in run R09, so their case analysis is lifted here too.
+# Hold waits for the ECO, since each hold buffer here reroutes its nets
+# globally and the repair ran for over half an hour without finishing. The scan
+# enable nets are repaired again, because placement estimates left many SE pins
+# over the slew limit.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

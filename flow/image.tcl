@@ -1,7 +1,7 @@
 # Picture of the placed design
 read_db $::env(FLOW_DIR)/placed.odb
 
-# Draw cells, macros, fences and pins without the power grid
+# Draw cells, macros, fences and pins
 # At 0.2 um a pixel the viewer still draws each standard cell.
 file mkdir doc/images
 save_image -resolution 0.2 \

@@ -1,8 +1,8 @@
 # Timing setup
 
 # Read the corners
-# The macros have a typical view only, so it stands in both corners and the
-# constraints derate it. A stage that needs setup alone reads the slow corner.
+# The macros' typical view stands in both corners, and the constraints derate
+# it.
 if {![info exists corners]} {
   set corners {ss ff}
 }
@@ -15,7 +15,7 @@ foreach corner $corners {
   }
 }
 
-# Keep repair to the cells that synthesis may use
+# Bar the unused cells
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Set wire parasitics and layers

@@ -22,15 +22,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset 1.0
 
 # Match M8 and M9 to the bumps
-# Bumps sit on a 50 um grid from (25, 25) um with VDD and VSS in a
-# checkerboard, so each bump row and column gets a VDD and a VSS strap side by
-# side, both under the 20 um pad, and every bump lands on a strap of its net.
-# A second pair runs midway between bump rows and columns. Sign-off counts M8
-# and M9 at 0.4 ohm a square, so the current of a corner whose nearest bump is
-# of the other net spreads over M7 to M9 from bumps 50 um away: at one pair a
-# bump pitch, 1.6 um straps and M7 at 10.8 um, VSS dropped 2.82% at the
-# south-west macro (R08); with this grid the same database drops 1.96%,
-# and VDD 1.67%.
+# The bumps form a checkerboard, so each bump row and column gets a VDD and a
+# VSS strap side by side under the pad. A second pair runs midway between,
+# because a corner whose nearest bump is of the other net draws its current
+# from bumps 50 um away. With one pair a bump pitch, 1.6 um straps and M7 at
+# 10.8 um, VSS dropped 2.82% against the 2.4% limit.
 set bump_pitch 50.0
 set bump_first 25.0
 set mesh_pitch [expr {$bump_pitch / 2}]
@@ -68,7 +64,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Check that every macro supply pin reaches a strap
+# Check the macro supply vias
 set block [ord::get_db_block]
 set missing 0
 foreach inst [$block getInsts] {

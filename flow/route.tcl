@@ -7,13 +7,11 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Route in detail
-# Signals route on the layers that load.tcl sets, M2 to M7, and reach pins on
-# M1. M8 and M9 carry only the supply mesh.
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # Check and repair antennas
-# The kit's LEF gives no antenna rules, so this should find nothing; a finding
+# The kit's LEF gives no antenna rules, so this should find nothing. A finding
 # is repaired with jumpers, as the kit has no diode cell.
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
 if {$antenna_nets > 0} {

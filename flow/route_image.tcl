@@ -1,7 +1,7 @@
 # Picture of the routed design
 read_db $::env(FLOW_DIR)/final.odb
 
-# Draw cells, macros and signal wires without the power grid or fill
+# Draw cells, macros and signal wires
 file mkdir doc/images
 save_image -resolution 0.25 \
   -display_option {{Nets/Power} false} \

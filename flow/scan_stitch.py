@@ -38,7 +38,6 @@ def outputs(inst):
 
 
 # Find each flop's clock
-# Walk from each clock port through buffers, inverters and clock gates.
 domain = {}
 for clock in sorted(set(s.CHAIN_CLOCKS.values())):
     pending = [block.findBTerm(clock).getNet()]
@@ -117,8 +116,6 @@ def split(members, count):
 
 
 # Order the chains by location
-# The core flops fall into a 4 by 4 grid of regions of equal count, each region
-# one chain in serpentine order.
 chains = {}
 core_chains = sorted(chain for chain, clock in s.CHAIN_CLOCKS.items() if clock == "clk")
 core_flops = [inst for inst in flops if domain[inst.getName()] == "clk"]
@@ -150,8 +147,7 @@ def port_net(name):
 
 
 # Stitch
-# SDFH has only QN, so each chain inverts at every flop, and the test patterns
-# must allow for it.
+# SDFH has only QN, so each chain inverts at every flop.
 tie_nets = set()
 for chain, members in sorted(chains.items()):
     if not members:
@@ -179,7 +175,7 @@ for chain, members in sorted(chains.items()):
     print(f"scan_stitch: chain {chain} on {s.CHAIN_CLOCKS[chain]}: {len(members)} flops, "
           f"{members[0].getName()} to {members[-1].getName()}")
 
-# Remove tie cells left driving nothing
+# Remove unused tie cells
 for name in tie_nets:
     net = block.findNet(name)
     if net is None or net.getBTerms():

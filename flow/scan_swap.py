@@ -26,11 +26,9 @@ def is_reset_sync(inst):
     return any(inst.getName().startswith(prefix) for prefix in s.RESET_SYNCS)
 
 
-# Swap each flop for the scan flop of equal drive
-# The old instance goes and a new one takes its name, nets and fence group, since
-# the scan flop has two pins more. SI is tied to the flop's own QN until
-# stitching, because a shared tie net would pull every flop towards one cell in
-# global placement.
+# Swap each flop for its scan twin
+# SI is tied to the flop's own QN until stitching, because a shared tie net
+# would pull every flop towards one cell in global placement.
 flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFFHQN")]
 swapped = 0
 for inst in flops:
@@ -57,7 +55,7 @@ for inst in flops:
 kept = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
 print(f"scan_swap: swapped {swapped} flops, kept {len(kept)} reset synchronizer flops")
 
-# Check that only the reset synchronizers stay off scan
+# Check the flops left off scan
 others = [inst.getName() for inst in kept if not is_reset_sync(inst)]
 if others:
     sys.exit(f"scan_swap: {len(others)} flops have no scan twin, first {others[0]}")
@@ -70,7 +68,7 @@ for gate in gates:
     se.connect(scan_enable)
 print(f"scan_swap: {len(gates)} clock gates enabled by {s.SCAN_ENABLE}")
 
-# Drop tie cells that drive nothing now
+# Drop unused tie cells
 removed = 0
 for inst in list(block.getInsts()):
     if not inst.getMaster().getName().startswith("TIE"):

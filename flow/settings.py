@@ -45,9 +45,7 @@ TEX_STAGES = {"tex_stage1": "u_tex_pipe.u_stage1.", "tex_stage2": "u_tex_pipe.u_
 RESET_SYNCS = ["u_reset_sync.", "u_reg_reset_sync."]
 
 # Outline
-# CORE_SIDE holds the core side in um once the RTL is frozen. Until then it is
-# None and the core follows the cell area. The frozen RTL gives 203.04 um,
-# which utilization reaches 52% on once the tree and hold buffers are placed.
+# Until RTL freeze CORE_SIDE is None, and the core follows the cell area.
 CORE_SIDE = 203.04
 UTILISATION = 0.52
 ADDED_CELLS = 9500

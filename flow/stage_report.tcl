@@ -1,5 +1,4 @@
 # Stage report
-# Each stage after placement sources this with $flow_dir and $stage set.
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
@@ -11,7 +10,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 set summary [utl::teeStringEnd]
 
-# Count the cells that the stages after placement added
+# Count the added cells
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

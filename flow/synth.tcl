@@ -21,7 +21,7 @@ puts "synth: read [llength $::env(RTL_FILES)] RTL files"
 # Map to generic cells, one module at a time
 synth -top $top -noabc -run :check
 
-# Name each flop after its register bit, then flatten
+# Name each flop, then flatten
 # Naming before flattening keeps the instance path of the module that holds
 # the register, where a flop driving a port would otherwise take the name of
 # the parent's wire.
@@ -36,7 +36,6 @@ puts "synth: flattened"
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # Map flops
-# DFFHQx4 has no scan twin, so every flop maps to DFFHQN and swaps to SDFH later.
 set dont_use_args {}
 foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell

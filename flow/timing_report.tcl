@@ -21,7 +21,6 @@ foreach {name option objects} [list \
 }
 
 # Sum slack by group
-# Only failing endpoints add to the total, so the search stops at zero slack.
 proc group_slack {group delay corner} {
   set worst ""
   foreach path [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner] {

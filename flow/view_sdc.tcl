@@ -6,9 +6,9 @@ set mode $::env(VIEW_MODE)
 read_db $flow_dir/final.odb
 
 # Resolve the port budgets on the built tree
-# The constraints find the reference register of each port budget with the
-# installed sign-off helper, which a chip team does not have, so the view is
-# written back by the timer with that register named.
+# The constraints find each budget's reference register with the installed
+# sign-off helper, which the chip's tools lack, so the view is written back by
+# the timer with that register named.
 foreach lib [concat $::env(LIB_SEQ_SS) $::env(LIB_COMB_SS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }

@@ -6,8 +6,7 @@ set corner $::env(VIEW_CORNER)
 read_db $flow_dir/final.odb
 
 # Read this corner's cells alone
-# With several corners loaded, every view gets the slow clock to output. The
-# macros have one typical view, which stands in every corner.
+# With several corners loaded, every view gets the slow clock to output.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(LIB_SEQ_SS) $::env(LIB_COMB_SS)] {
   read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]

@@ -25,8 +25,7 @@ int main(int argc, char** argv) {
     context->traceEverOn(true);
     const auto bench = std::make_unique<Vhbu_tb>(context.get(), "TOP");
 
-    // Take the window in ns and convert it to the time precision
-    // The bench runs with a 1 ps precision, so one ns is 1000 steps.
+    // Read the window
     std::string file;
     std::string from_text;
     std::string to_text;

@@ -9,9 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set parasitics [expr {[info exists ::env(POWER_PARASITICS)] ? $::env(POWER_PARASITICS) : "placement"}]
 
 # Read the constraints and the wire parasitics
-# Without a SPEF the wires are estimated, from the placement or from the global
-# routes that the database holds. The global routes need the tree's clocks
-# propagated, as after the tree stage.
+# Estimates from global routes need the clocks propagated.
 if {$::env(POWER_SPEF) ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(POWER_SDC)
@@ -76,10 +74,7 @@ proc output_net {inst} {
   return NULL
 }
 
-# Walk each clock's tree down to its first gates
-# Every cell below the root and trunk starts a top-level branch of its own.
-# Tree buffer levels count down from the trunk. A gate, flop or macro ends the
-# walk, and a buffer, inverter or hold cell continues it.
+# Walk each tree down to its first gates
 proc walk {port} {
   set block [ord::get_db_block]
   set start [[$block findBTerm $port] getNet]
@@ -202,8 +197,7 @@ foreach port {clk reg_clk} {
 }
 
 # Take each tree cell's power
-# instance_power gives internal, switching and leakage power in W; switching
-# power is booked on the net's driver.
+# Switching power is booked on the net's driver.
 set scene [sta::cmd_scene]
 foreach cell [get_cells *] {
   set name [[sta::sta_to_db_inst $cell] getName]
@@ -321,9 +315,9 @@ foreach port {clk reg_clk} {
             [mw [expr {$internal + $switching + $leakage}]]]
   }
 
-  # Split the switching power of each net by wire and pin capacitance
-  # The port's own net has no driving cell, so no switching power is booked
-  # on it; its wire is listed on its own.
+  # Split switching power by wire and pins
+  # The port's own net has no driving cell and so no switching power. Its wire
+  # is listed on its own.
   set wire_total {0.0 0.0 0.0 0.0 0.0}
   array unset branch_wire
   foreach item $::nets($port) {
@@ -415,7 +409,7 @@ foreach port {clk reg_clk} {
     }
   }
 
-  # Name the other cells on the tree
+  # List the other tree cells
   foreach inst $::cells($port) {
     if {$::cell_kind([$inst getName]) in {"other buffers" "other loads"}} {
       puts "clock_power: other cell [$inst getName] ([[$inst getMaster] getName]) in $::cell_branch([$inst getName])"

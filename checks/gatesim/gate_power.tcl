@@ -24,8 +24,6 @@ read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 puts "gate_power: activity from $::env(POWER_SAIF)"
 
 # Find the root gates
-# These are the clock gates reached from a clock port through buffers only,
-# the RTL's gates and, after the tree stage, their clones.
 set block [ord::get_db_block]
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
@@ -80,7 +78,6 @@ if {[llength $roots] == 0} {
 }
 
 # Group each clone with its gate
-# The tree stage names a clone after its gate with a suffix _N.
 foreach inst $roots {
   set names([$inst getName]) 1
 }
@@ -236,9 +233,8 @@ foreach cell [get_cells *] {
 puts "gate_power: $cells cells summed"
 
 # Measure each gate's open fraction
-# The fraction is the toggle density of a clone's gated clock over that of
-# its clock pin, averaged over the clones. A gated clock that the activity
-# file does not annotate stops the run, since its figure would be invented.
+# A gated clock that the activity file does not annotate stops the run, since
+# its figure would be invented.
 proc open_fraction {clones} {
   set sum 0.0
   foreach inst $clones {

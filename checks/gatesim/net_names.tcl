@@ -1,7 +1,8 @@
 # Nets named like an instance
-# The tree stage names each clock net after its driver, which Verilator rejects
-# and a SPEF reads as an instance pin. The ECO renames them in the routed
-# database; an earlier database gets the same names here, in memory only.
+
+# Rename nets that share an instance's name
+# The ECO renames them in the routed database. An earlier database gets the
+# same names here, in memory only.
 proc rename_shared_nets {} {
   set block [ord::get_db_block]
   set renamed 0

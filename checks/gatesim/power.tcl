@@ -39,9 +39,7 @@ report_activity_annotation
 puts "power: power report"
 report_power -digits 6
 
-# Split the power by the clock tree's parts
-# Tree cells above the first clock gate run whatever the load, those below it
-# only while their gate is open.
+# Split the power by tree part
 proc walk_tree {net gated} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {

@@ -91,9 +91,8 @@ def saif_duration_ps(path):
 
 
 # Run each load twice
-# The first run finds the bench's measured window, the second records the
-# activity inside it. Both runs must pass and print the same window. The three
-# loads run side by side, one thread each.
+# The first run finds the bench's measured window, and the second records the
+# activity inside it.
 def plusargs(run):
     return ["+verilator+seed+1", f"+test={run}", f"+period_ns={args.period_ns}"]
 
@@ -147,7 +146,7 @@ for run in RUNS:
         g.stop(NAME, f"{run}: no activity file {activity[run]}")
 
 
-# Analyse each run in a session of its own, so no activity carries over
+# Analyse each run alone
 def read_power(run, report):
     lines = g.read(report).splitlines()
     if "power: done" not in lines:
@@ -216,9 +215,8 @@ for run, (status, _, _) in zip(RUNS, results):
 g.say(NAME, f"three power sessions took {max(seconds for _, _, seconds in results):.0f} s")
 
 # Judge the ratios and the annotation
-# The specification counts the macros in the quarter-load ratio. Their
-# full-load power dilutes that figure, so the standard cells are also judged
-# alone, which is the stricter test of the clock gating.
+# The quarter-load limit counts the macros, whose full-load power dilutes the
+# ratio, so the standard cells are also judged alone.
 full = power["workload"]
 if full["cells_mw"] <= 0 or full["macros_mw"] < 0:
     g.stop(NAME, f"workload: full-load power of {full['cells_mw']:.3f} mW cannot be a reference")

@@ -98,8 +98,6 @@ flops = [index for index in range(len(cells)) if is_flop(index)]
 g.say(NAME, f"indexed {len(cells)} instances, {len(flops)} flops and {len(alias)} assigns")
 
 # Find each flop's clock
-# The walk passes buffers, inverters and clock gates, which is all that stands
-# on the clock trees.
 clock_of = {}
 for clock in sorted(set(s.CHAIN_CLOCKS.values())):
     pending = [net_of(clock)]
@@ -245,9 +243,8 @@ plan.append((not unclocked, f"{len(flops) - len(unclocked)} of {len(flops)} flop
                                if unclocked else "")))
 
 # Rename instances that share a name with a net
-# The clock tree stage names each buffer and gate clone after its output net,
-# which Verilog does not allow and Verilator refuses, so the simulation reads a
-# renamed copy.
+# Verilator refuses an instance and a net of one name, so the simulation reads
+# a renamed copy.
 declared = set(name.strip() for name in DECLARATION.findall(text))
 taken = declared | {match.group(4).strip() for match in INSTANCE.finditer(text)}
 renamed = 0
@@ -279,7 +276,7 @@ options = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno
            "--x-initial", "unique", "--x-assign", "unique", *g.FAST_BUILD]
 binary = g.verilate(NAME, args.model_folder or os.path.join(args.folder, "model"), "scan_shift_tb", sources, options)
 
-# Shift with a bound of every scan flop on one chain
+# Run the shift
 log = os.path.join(args.folder, "run.log")
 g.say(NAME, f"shifting in test_mode with scan_en high, log in {log}")
 status, lines, seconds = g.simulate(NAME, [binary, "+verilator+seed+1", f"+limit={scan_flops + 1}", "+period_ns=10"],

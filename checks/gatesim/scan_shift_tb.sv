@@ -70,7 +70,7 @@ module scan_shift_tb;
     return "true";
   endfunction
 
-  // Drive one bit into every chain, sample the outputs, then pulse both clocks
+  // Shift one bit into every chain
   // The outputs are sampled before the rising edge, so a bit driven in cycle t
   // leaves a chain of L flops in cycle t + L.
   task automatic shift(input logic [16:0] bits, output logic [16:0] seen);
@@ -159,9 +159,8 @@ module scan_shift_tb;
       for (int pattern = 0; pattern < PATTERNS; pattern++) mismatches[chain][pattern] = 0;
     end
 
-    // Shift the patterns and compare each output with its input L cycles before
-    // SDFH has only QN, so each flop inverts, and a chain of odd length returns
-    // its input inverted.
+    // Shift and compare the patterns
+    // SDFH has only QN, so a chain of odd length returns its input inverted.
     $display("scan_shift: shifting %0d patterns of %0d bits", PATTERNS, segment);
     for (int t = 0; t < PATTERNS * segment; t++) begin
       logic [16:0] bits;

@@ -3,8 +3,7 @@ read_db $::env(NETLIST_ODB)
 source [file dirname [info script]]/net_names.tcl
 puts "write_netlist: [rename_shared_nets] nets renamed that shared an instance's name"
 
-# Leave out cells with no signal pins
-# Taps and fillers have no Liberty view, so no simulation model either.
+# Leave out taps and fillers
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
