@@ -50,7 +50,7 @@ Pins
 
 Every signal pin sits on the die edge on one layer. Neighbouring pins alternate between
 the two layers given, and each is snapped to a track of its layer. The floorplan script
-places them from the port names, so the map below holds for runs R13 and R14.
+places them from the port names, so the map below holds for every run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +111,9 @@ places them from the port names, so the map below holds for runs R13 and R14.
      - M4 and M6
      - 121.2 to 205.2
    * - east
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``,
-       ``scan_out[16:0]``, ``reg_clk``, ``reg_rst_n``, then ``reg_ack``,
-       ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata`` and ``reg_write``
+     - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata`` and
+       ``reg_write``, then ``reg_rst_n``, ``reg_clk``, ``scan_out[16:0]``,
+       ``scan_in[16:0]``, ``test_mode``, ``scan_en``, ``rst_n`` and ``clk``
      - 115
      - M4 and M6
      - 16.2 to 107.2
@@ -142,11 +142,11 @@ texture unit, since all three interfaces are synchronous to it. Provide ``reg_cl
      - functional
      - shift
    * - ``clk``
-     - east edge, M4, at y = 16.57
+     - east edge, M4, at y = 106.81
      - 1.25 ns
      - 10 ns
    * - ``reg_clk``
-     - east edge, M4, at y = 46.62
+     - east edge, M4, at y = 76.72
      - 10 ns
      - 10 ns
 

@@ -558,6 +558,12 @@ drive its enable, so its enable comes straight from a flop that looks one cycle 
 The bin table and slot table each sit behind one gate on a registered stage-valid bit,
 so late match results end on D pins and not on a gate enable.
 
+A unit gate opens only in cycles in which a register behind it changes. The dispatch
+unit's gate, for example, is not held open while batches wait for their verdicts. With
+batches in flight and nothing to send, only a retirement changes that unit, so the gate
+opens for return matching's R2 and R3 stages of a verdict, for the cycle after R3, which
+may be the odd cycle of the batch ID search, and for a bin about to close.
+
 Port skid buffers and ready flops sit outside the unit gates, on leaf gates enabled by
 valid and ready. A transfer that arrives while a unit sleeps is therefore never lost, and
 the unit's enable follows the occupancy of its skid buffer. Every gate enable is forced
@@ -848,14 +854,15 @@ Pins
      - 0.164
      - the heights of the west pins
    * - east
-     - clocks, resets, test and ``reg_*``
+     - ``reg_*``, then test, resets and clocks, ``clk`` highest
      - 115
      - M4 and M6, alternating
      - 0.79
      - y = 16.6 to 106.8 um, below the bus
 
-The pitches and spans of the south, west and east rows are those of run R14's
-abstract.
+The pitches and spans of the south, west and east rows are those of the placed
+database. ``clk`` is the highest pin of the east row, at y = 106.8 um, about level with
+the middle of its sinks, so that its trunk runs straight west with one buffer.
 
 The north edge carries 672 + 590 + 2 + 2 = 1,266 traversal pins, an average pitch of
 0.153 um over 194 um. Spread over two layers at 0.192 um, which is every fourth M5 track

@@ -281,6 +281,18 @@ Signals between units
      - dispatch
      - last lane of the batch retired, in the R3 cycle itself. Dispatch frees the ID
        and clears its in-flight bit at the edge that ends that cycle.
+   * - ``judge_r2``, ``judge_r3``
+     - return
+     - dispatch
+     - a verdict is in R2 or in R3 (``r2_valid``, ``r3_valid``). Dispatch opens its
+       unit gate on them while batches are in flight, for the retirement in R3 and the
+       batch ID search after it
+   * - ``bin_offer_next``
+     - binning
+     - dispatch
+     - ``bin_closed_any`` of the next cycle. Dispatch opens its unit gate on it while
+       batches are in flight, so that a bin that closes then is taken in its first
+       even cycle
    * - ``lane_sent``, ``lane_sent_batch[5:0]``, ``lane_sent_lane[4:0]``,
        ``lane_sent_last``
      - dispatch

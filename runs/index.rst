@@ -197,3 +197,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,741 (52.7%)
      - :doc:`r16_clean_signoff`
+   * - R17
+     - measurement of R16's clock network (tree power by kind, gated power by root gate, root gate enable slack), and trials of the release 1.1 tree at global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r17_clock_network_measured`

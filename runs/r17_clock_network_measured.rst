@@ -190,5 +190,65 @@ What the plan takes from this
 - The quarter-load ratio therefore rests on the dispatch gate, with the delay moved
   behind the gates and the smaller level 3 as margin.
 
-Not measured: timing, skew and slew after any of the options, and the open fractions
-after the dispatch change, which were estimated from the duty of the flops involved.
+Trials at global route
+----------------------
+
+The tree changes were then tried on placements, each to global route, with the clock
+arrivals that the stage now prints on its own routes (the late arrival at SS over the
+late derate, about 9 ps later than the clock report's midpoint) and, for the last two,
+the power check on the global-route parasitics (``POWER_ARGS=--global-route``). Trials
+A and B ran global routing at 6 threads beside each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placement
+     - tree
+     - flops at SS (ps)
+     - skew SS / FF (ps)
+     - setup / hold (ps)
+     - quarter load
+     - above the gates (mW)
+   * - R14 and R16
+     - release 1.0
+     - release 1.0
+     - 329.1 to 394.1
+     - 65.0 / n/a
+     - +0.7 / -4.0
+     - 41.4% (extracted)
+     - 1.647 (extracted)
+   * - short paths
+     - release 1.0
+     - 37 of 192 loads skip a level
+     - 333.3 to 384.6
+     - 51.3 / 37.3
+     - not read
+     - not run
+     - not run
+   * - A
+     - new RTL and ``clk`` pin
+     - short paths, ports 10 ps early
+     - 308.8 to 360.7
+     - 51.9 / 35.7
+     - +0.2 / -5.8
+     - 39.2%
+     - 1.794
+   * - B
+     - new RTL and ``clk`` pin
+     - A, delay behind the gates, first level ``BUFx12f``
+     - 309.5 to 363.7
+     - 54.2 / 34.1
+     - +5.9 / -9.0
+     - 37.4%
+     - 1.205
+
+Two trials that were dropped at the tree stage: first-level buffers driven straight
+from the trunk's end (16 and 32 of them) slowed the trunk, and the latest sink rose
+from 377.2 to 409.4 and 470.0 ps on placement estimates; two tree levels of larger
+fanout read 396.4 ps. B's power estimate rests on the dispatch gate (A against
+release 1.0) and on 0.59 mW less above the gates (B against A), and B was taken.
+
+Not measured: timing, skew and slew after the options in the first part, and the open
+fractions after the dispatch change, which were estimated from the duty of the flops
+involved.
