@@ -65,5 +65,5 @@ for branch in sorted(branches):
     print(f"{branch:24} {len(pairs):6d} {max(a for a, _ in pairs):11.1f} {max(e for _, e in pairs):14.1f} "
           f"{statistics.mean(offsets):12.1f} {min(offsets):7.1f} {max(offsets):7.1f}")
 every = [a - e for pairs in branches.values() for a, e in pairs]
-print(f"{'all':24} {len(every):6d} {max(a for a, _ in routed.values()):11.1f} "
+print(f"{'all':24} {len(every):6d} {max(a for _, a in routed.values()):11.1f} "
       f"{max(e for _, e in extracted.values()):14.1f} {statistics.mean(every):12.1f} {min(every):7.1f} {max(every):7.1f}")

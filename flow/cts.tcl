@@ -738,9 +738,51 @@ proc measure_delays {} {
   }
 }
 
+# Keep each gate beside its only buffer
+# In the crowded channels between the state banks, legalisation can leave a
+# gate clone 20 to 30 um from the one buffer that it drives. A small gate then
+# drives that wire far more slowly than the placement estimate shows (60 ps
+# routed in run R18, where the estimate gave about 20), and its flops were the
+# latest. The buffer moves beside the gate and drives the long wire instead.
+proc tighten_gates {} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(CTS_GATE_LOAD_UM) * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set net [driven_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [clock_loads $net]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$load getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$load getLocation] load_x load_y
+    if {abs($gate_x - $load_x) + abs($gate_y - $load_y) <= $limit} {
+      continue
+    }
+    $load setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+    $load setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved > 0} {
+    detailed_placement
+  }
+  puts "cts: $moved buffers moved beside the gate that drives them"
+}
+
 # Balance each clock to its latest sink
 # Later rounds keep the first round's target, so that a branch that overshoots
 # does not raise the target for the whole clock.
+tighten_gates
 set_propagated_clock [all_clocks]
 set delay_last $::env(CTS_DELAY_STEP_PS)
 set delay_middle $::env(CTS_DELAY_STEP_PS)
@@ -766,6 +808,7 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   puts "cts: round $round added $delay_buffers delay buffers"
   global_connect
   detailed_placement
+  tighten_gates
 }
 estimate_parasitics -placement
 

@@ -9,25 +9,8 @@ VIEWS_DIR := $(BUILD)/views
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Clock trees
-# The root buffer sits at the pin and drives a trunk with a buffer every
-# CTS_TRUNK_STEP_UM to the middle of the sinks. Each clock gate is split into
-# clones that drive at most CTS_LEAF_FANOUT flops or CTS_GATE_FANOUT gates
-# within CTS_LEAF_DIAMETER_UM. Below each root gate one level of leaf buffers
-# drives those clones and flops, and each root gate is then cloned over its
-# leaf buffers, one clone for at most CTS_ROOT_GATE_FANOUT of them within
-# CTS_ROOT_GATE_DIAMETER_UM. Above the gates, CTS_TOP_BUFFER drives at most
-# CTS_TOP_FANOUT root gates within CTS_TOP_DIAMETER_UM, and branch buffers at
-# most CTS_BRANCH_FANOUT of the level below within CTS_BRANCH_DIAMETER_UM.
-# Early branches get delay buffers. Loads with the same delay share a chain,
-# whose last buffers each drive at most CTS_DELAY_FANOUT flops, one gate or
-# macro (CTS_DELAY_GATE_BUFFER for a DC gate or a macro), or a gate's leaf
-# buffers (CTS_DELAY_TREE_BUFFER); a root gate gets its delay behind it.
-# Macro gates are balanced CTS_EARLY_PS early to save hold buffers at the
-# macros' inputs, and the CTS_EARLY_GATES, whose registers take port inputs,
-# CTS_PORT_EARLY_PS early, inside sign-off's window of 62.5 ps around the mean
-# clock arrival. Scan
-# chains are then reordered by leaf clock net, and hold repair may use the
-# CTS_HOLD_BUFFERS delay cells, which synthesis may not.
+# The back-end page explains each setting. CTS_FAST_MARGIN_PS and the two slack
+# margins guard the root gate enables, which lose what the gate's clock gains.
 export CTS_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 export CTS_REGISTER_ROOT_BUFFER ?= BUFx8_ASAP7_75t_SL
 export CTS_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
@@ -59,6 +42,7 @@ export CTS_TOP_DIAMETER_UM ?= 40
 export CTS_FAST_MARGIN_PS ?= 30
 export CTS_FAST_ENABLE_SLACK_PS ?= 40
 export CTS_BEHIND_SLACK_PS ?= 20
+export CTS_GATE_LOAD_UM ?= 8
 export CTS_HOLD_BUFFERS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_MARGIN_PS ?= 10
 

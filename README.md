@@ -91,26 +91,18 @@ The worst path of each mode and corner in sign-off (R13):
 
 ### RTL freeze
 
-The RTL is frozen at commit `af5b04c` (the last change to `rtl/`). From now on an
-RTL change needs a reason from a report, a review or a failing test. At placement
-(R05) the standard cells take 10,782 um2, the taps 179 um2 and the nine macros
-9,632 um2 of the 41,225 um2 core (50.0%). With the clock trees and hold buffers
-the standard cells grow to 11,629 um2, and utilization reaches the planned 52.0%
-on the 203.04 um core of the 207.36 um square die, which therefore stays as it
-is. `CORE_SIDE` in `flow/settings.py` now holds that side.
+The RTL was frozen at commit `af5b04c`. After the freeze an RTL change needs a reason
+from a report, a review or a failing test. At placement (R05) the standard cells take
+10,782 um2, the taps 179 um2 and the nine macros 9,632 um2 of the 41,225 um2 core
+(50.0%). With the clock trees and hold buffers the standard cells grow to 11,629 um2,
+and utilization reaches the planned 52.0% on the 203.04 um core of the 207.36 um
+square die, which therefore stays as it is. `CORE_SIDE` in `flow/settings.py` holds
+that side.
 
-### Release 1.0
-
-Release 1.0 is commit `c08fd9d`, tagged `v1.0`. Run R16 ran `make signoff
-SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` from a clean clone of that commit with an empty
-build folder in 2 h 37 min and gave `SIGNOFF PASS sutlej_hbu: 28 passed`, with the
-figures of the targets table above (R13, R14 and R16 are identical). The project's
-clock report and quarter-load ratio failed, so the release is **not signed off**, and
-the release bars (`signoff run --release`) were not run, since they allow nothing
-open. The release carries the best routed database of the default flow. The third
-clock tree attempt (R15, `CLOCK_TRIM=1`) lowered skew but is off by default, since it
-still misses and sign-off has not run on it. The hand-off views below are built by
-`make signoff` from that database.
+One change was made after the freeze, in commit `19c6516`: the dispatch unit's clock
+gate no longer stays open while batches wait for their verdicts (design review PW-1).
+Its reason is R17's power split by root gate, and the bench, its assertions, coverage
+and mutants pass on it with the same four survivors as before.
 
 ## Using the repository
 
@@ -132,7 +124,10 @@ you want results to outlive it.
 | `make targets` | utilization, clock-gating share and SLVT share of a database |
 | `make clock-report` | skew and insertion at the flops from the extracted wires, at SS, TT and FF |
 | `make scan-shift` | flushes six patterns through all 17 scan chains of the final netlist |
-| `make power-ratios` | idle and quarter-load power against full load from the bench's runs on the final netlist |
+| `make power-ratios` | idle and quarter-load power against full load from the bench's runs on the final netlist; `NETLIST=`, `ODB=`, `SPEF=` and `POWER_ARGS=--global-route` judge an earlier database |
+| `make clock-power`, `gate-power` | after `power-ratios`, the power of the tree above the gates by cell kind and branch, and of everything below each root gate |
+| `make enable-slack` | setup slack at SS at the enable of every root clock gate |
+| `make clock-offsets` | each top-level clock branch's arrivals on the global routes against the routed wires' extraction |
 | `make bist-fault`, `bist-fault-netlist` | the bench's `bist` run, then the same run with a stuck bit planted in one macro, on the RTL or on the final netlist; passes only when BIST names that macro alone |
 | `make cases` | regenerates the bench's stimulus and expected results from the reference model |
 
