@@ -178,66 +178,69 @@ Clock network for release 1.1
 Release 1.0 (run R16) missed three of the project's checks, all set by the network
 on ``clk``: skew at the flops 63.4 ps at SS against 40 ps, insertion 360.9 ps at SS
 against 350 ps, and standard-cell power at a quarter of full load 41.4% of full load
-against 40%. Run R17 measured the tree and the gates on R16's database before this
-plan was written. The plan aims at 36 ps of skew at every corner, 340 ps of insertion
-at SS and 39.5% at quarter load, and changes five things.
+against 40%. Run R17 measured the tree and the gates on R16's database before the
+plan for release 1.1 was written. The plan aims at 36 ps of skew at every corner, 340
+ps of insertion at SS and 39.5% at quarter load. Its changes, as built:
 
-1. **Clock pin level with the sinks.** In R16 the ``clk`` pin sits at the south end of
-   the east pin row (y = 16.6 um), and the trunk runs 90 um west and 83 um north to
-   the middle of the sinks at (105.3, 100.0) um through two ``BUFx16f``. The root
-   buffer's input to the second trunk buffer's input took 77.4 ps at SS. With the
-   pin at the north end of the row (y near 104 um) the trunk runs 98 um straight
-   west through one buffer, about 42 ps on the same wire and cells, so every flop's
-   clock arrives about 35 ps earlier, and one trunk buffer and 65 um of wire that
-   switch in every cycle are gone. Port budgets count from the mean clock arrival,
-   so they move with it.
+1. **Clock pin level with the sinks.** In R16 the ``clk`` pin sat at the south end of
+   the east pin row (y = 16.6 um), and the trunk ran 90 um west and 83 um north to
+   the middle of the sinks through two ``BUFx16f``, which took 77.4 ps at SS from the
+   root buffer's input to the second trunk buffer's input. The pin is now the
+   highest of the row (y = 106.8 um), and the trunk runs about 96 um west through one
+   buffer. Port budgets count from the mean clock arrival, so they move with it.
 2. **Short paths for the deepest branches.** Before balancing, the latest sinks are
-   the tables behind a root gate and an inferred gate (``u_return`` batch table 377.2
-   ps, ``u_resume`` tag table 375.1 ps and ``u_binning`` table 368.5 ps on R16's
-   placement estimate), and every other branch gets delay buffers to meet them.
-   Each load of the tree above the gates whose latest sink lies within 30 ps of the
-   clock's latest moves from its tree buffer to that buffer's driver
-   (``CTS_FAST_MARGIN_PS``), so it skips one buffer and its wire. A gate moves only
-   if its enable keeps 40 ps of setup slack at SS (``CTS_FAST_ENABLE_SLACK_PS``),
-   one level of about 30 ps and the 10 ps that design review finding DR-17 asks
-   for. On R16's placement this moved 37 of 192 loads, removed one tree buffer and
-   lowered the target from 377.2 to 369.7 ps.
-3. **Port registers 10 ps early.** The gates of the registers that capture port
+   the tables behind a root gate and an inferred gate (``u_return`` batch table,
+   ``u_resume`` tag table and ``u_binning`` table), and every other branch gets delay
+   buffers to meet them. Each load of the tree above the gates whose latest sink
+   lies within 30 ps of the clock's latest moves from its tree buffer to that
+   buffer's driver (``CTS_FAST_MARGIN_PS``), so it skips one buffer and its wire. A
+   gate moves only if its enable keeps 40 ps of setup slack at SS
+   (``CTS_FAST_ENABLE_SLACK_PS``), one level of about 30 ps and the 10 ps that design
+   review finding DR-17 asks for. The stage reads the constraints with the tree
+   built before it judges enables, since an enable that starts at a port counts from
+   the mean clock arrival.
+3. **Delay behind the gates.** A root gate that needs one delay step takes it behind
+   the gate, where it stops with the unit, if the enable keeps 20 ps of setup slack
+   at SS on placement estimates after the step (``CTS_BEHIND_SLACK_PS``), which leaves
+   room for the 10 ps of DR-17 after routing. The gate then drives one buffer and
+   shrinks. In release 1.0 such gates kept the step in front, where 137 ``BUFx4f``
+   drew 0.50 mW at every load. The first level above the gates is ``BUFx12f``
+   instead of ``BUFx16f`` (R17: 0.09 mW).
+4. **Each gate beside its only buffer.** In the crowded channels between the state
+   banks, legalisation can leave a gate clone 20 to 30 um from the one buffer that it
+   drives. An ``ICGx2`` then drives that wire far more slowly than the placement
+   estimate shows, and in run R18 such gates set the latest flops. After every
+   legalisation of the balancing, a gate's only buffer that lies more than 8 um away
+   (``CTS_GATE_LOAD_UM``) moves beside the gate and drives the long wire itself.
+5. **Port registers 10 ps early.** The gates of the registers that capture port
    inputs are balanced 10 ps early instead of 20 ps (``CTS_PORT_EARLY_PS``), so the
-   port offset takes at most 10 ps of the skew budget (DR-16). Their hold at FF is
-   repaired by the ECO, and those hold buffers are counted in power.
-4. **Dispatch unit gate.** At quarter load the dispatch unit's root gate is open in
-   every cycle, because its enable holds while any batch is in flight, and some batch
+   port offset takes at most 10 ps of the skew budget (DR-16).
+6. **Dispatch unit gate.** At quarter load the dispatch unit's root gate was open in
+   every cycle, because its enable held while any batch was in flight, and some batch
    always waits 64 to 192 cycles for its verdict. With batches in flight and nothing
-   to send, only a retirement changes the unit, so the enable follows return
-   matching's R2 and R3 stages and one cycle after them, and a bin that is about to
-   close. Every register of the unit still gets every edge in which its value
-   changes, cycle for cycle. R17's split puts this gate's excess at quarter load at
-   0.60 mW and the saving at about 0.45 mW (0.37 to 0.57), and under 0.02 mW at full
-   load, which gives (8.598 - 0.45) / (20.757 - 0.02) = 39.3%.
-5. **Threshold-voltage trim on the extracted wires.** A new ECO session
-   (``flow/eco_trim.tcl``) reads the routed wires' SPEF at SS alone and slows early
-   branches by threshold voltage until every flop on ``clk`` lies within 34 ps
-   (``ECO_TRIM_WINDOW_PS``) below the latest, with arrivals taken as the clock
-   report takes them. A flavor swap keeps the footprint, the pins and the
-   parasitics, and the session runs before the ECO notes the routed cells, so the ECO
-   routes none of the trimmed nets again (DR-19). The ECO prints how many clock nets
-   it routes again.
+   to send, only a retirement changes the unit, so the enable now follows return
+   matching's R2 and R3 stages, the cycle after R3, and a bin that is about to close
+   (design review PW-1). R17 put the saving at about 0.45 mW at quarter load and under
+   0.02 mW at full load, which gives (8.598 - 0.45) / (20.757 - 0.02) = 39.3%.
+7. **Threshold-voltage trim on the extracted wires.** ``flow/eco_trim.tcl`` runs in
+   the ECO stage before the ECO notes the routed cells. It reads the routed wires'
+   SPEF at SS alone and slows early branches by threshold voltage, leaf drivers first
+   and up to four levels above them, until every flop on ``clk`` lies within 34 ps
+   (``ECO_TRIM_WINDOW_PS``) below the latest, with arrivals taken as the clock report
+   takes them. A flavor swap keeps the footprint, the pins and the parasitics, so the
+   ECO routes none of the trimmed nets again (DR-19) and prints how many clock nets it
+   does route again. A slower gate needs more enable setup while its edge stays where
+   it was, and the ECO cannot resize a gate, so every gate left with less than 10 ps
+   at ``ENA`` (``ECO_TRIM_ENABLE_SLACK_PS``) returns to its routed flavor, and the
+   buffers around it get one more round.
 
-The skew budget is the port offset plus the spread. After the trim every flop lies in
-the 34 ps window at SS, the port registers included. The R15 study slowed the same
-cells on extracted wires with a 38 ps window and read 38.1, 35.3 and 35.2 ps at SS,
-TT and FF. Insertion is set by the tree, since the trim only slows cells. From
-R16's 360.9 ps at SS, the pin move and the short paths give about 360.9 - 35 - 7.5,
-or 318 ps, which leaves margin for what routing adds. For that reason the per-branch
-windows at global routing (DR-20) are not used: the trim works on the extracted wires,
-where the offset between global-route and extracted arrivals no longer enters. The
-offsets by top-level branch are still measured on the routed run and recorded.
-
-The power that does not follow load falls by the trunk buffer, its wire and the
-removed tree buffer. The plan does not count on it for the quarter-load ratio, which
-rests on the dispatch gate. Clock gates are not merged (DR-18), and no delay moves
-behind a gate beyond what the balancing did in release 1.0.
+The skew budget is the port offset plus the spread. The trim lifts the port registers
+into the window with every other flop, so their hold from the ports at FF falls, and
+the ECO's hold repair buffers those paths. Insertion is set by the tree, since the
+trim only slows cells. The per-branch windows at global routing (DR-20) are not used,
+because the trim works on the extracted wires, where the offset between global-route
+and extracted arrivals no longer enters. ``make clock-offsets`` measures those
+offsets by top-level branch on each routed run. Clock gates are not merged (DR-18).
 
 Routing
 -------
