@@ -206,3 +206,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - n/a
      - n/a
      - :doc:`r17_clock_network_measured`
+   * - R18
+     - ``make signoff`` from a clean clone of ``6ab7b9a``, stopped in the ECO: extracted skew 76.4 ps before the trim and 46.3 ps after it, set by gates that legalisation left far from their one buffer
+     - -2.8 (ECO's extraction, before repair)
+     - n/a
+     - -43.9 (before repair)
+     - 0
+     - 0 router markers (routing)
+     - n/a
+     - :doc:`r18_release_tree_first_route`
