@@ -153,7 +153,7 @@ texture unit, since all three interfaces are synchronous to it. Provide ``reg_cl
 The block holds its own clock trees. ``make clock-report`` measures the arrival at every
 flop from the extracted wires. Its ``mean ps`` column is the arrival from which the port
 budgets are counted, and its ``max ps`` column is the insertion. The figures are from
-run R14.
+run R19.
 
 .. list-table::
    :header-rows: 1
@@ -164,28 +164,28 @@ run R14.
      - insertion (ps)
    * - ``clk``
      - SS
-     - 330.7
-     - 360.9
+     - 320.0
+     - 346.7
    * - ``clk``
      - TT
-     - 263.9
-     - 290.5
+     - 256.3
+     - 281.5
    * - ``clk``
      - FF
-     - 228.8
-     - 254.2
+     - 222.8
+     - 248.1
    * - ``reg_clk``
      - SS
-     - 104.7
-     - 106.3
+     - 91.9
+     - 99.8
    * - ``reg_clk``
      - TT
-     - 81.7
-     - 83.7
+     - 68.9
+     - 75.4
    * - ``reg_clk``
      - FF
-     - 69.7
-     - 72.0
+     - 56.7
+     - 63.3
 
 The Liberty views give each clock pin the tree's latency (``min_clock_tree_path`` and
 ``max_clock_tree_path``) and time the ports from it. If you balance the chip's tree by

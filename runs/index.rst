@@ -215,3 +215,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers (routing)
      - n/a
      - :doc:`r18_release_tree_first_route`
+   * - R19
+     - ``make signoff`` from a clean clone of ``328ae32`` with an empty build folder, in 2 h 35 min: SIGNOFF FAIL on two slew pins of one data net; skew 36.0, 37.7 and 40.5 ps at SS, TT and FF, insertion 346.7 ps, quarter-load ratio 37.3%
+     - +9.3 (extracted, sign-off)
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers
+     - 21,727 (52.7%)
+     - :doc:`r19_release_tree_clean_run`

@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R13: the four state banks in the north
+The picture shows the routed design of run R19: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -19,75 +19,108 @@ state banks. `make route-image` draws it from the final database.
 ## Status
 
 The design is **not signed off**. The project counts a design as signed off only
-when one `make signoff` gives SIGNOFF PASS and every project check passes. The latest
-full runs, R13, R14 and the clean run R16 at the release commit (all with identical
-figures), reached SIGNOFF PASS from the sign-off command, but two project checks
-failed, the clock report and the quarter-load power ratio. These items hold sign-off:
+when one `make signoff` gives SIGNOFF PASS and every project check passes. Release 1.0
+(commit `c08fd9d`, run R16) is still the release. The fourth attempt at the clock
+network, run R19 at commit `328ae32`, meets skew at SS and TT, insertion and both
+power ratios, but it is no release, because two items miss:
 
-- clock skew at the flops, 63.4 ps at SS against 40 ps;
-- clock insertion at SS, 360.9 ps against 350 ps;
-- standard-cell power at a quarter of full load, 41.4% of full load against 40%.
+- clock skew at the flops at FF, 40.5 ps against 40 ps;
+- slew on one data net at SS, two pins at 356.5 ps against 320 ps, which release 1.0
+  did not have, so sign-off gave SIGNOFF FAIL on its electrical group.
 
-R13 ran `make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` at commit `8958b5a`
-with an empty build folder, from synthesis through the ECO with its slew rounds, GDS,
-views, sign-off in `func` and `shift` at SS, TT and FF, and the project's checks. The
-sign-off command gave:
+Each stands in `signoff/pending` with its cause. R19 ran `make signoff SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record` in a fresh clone of `328ae32` with an empty build folder:
 
 ```
-SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+signoff: failed: signoff clock-report
 ```
-
-- Setup +13.1 ps at SS and hold +4.9 ps at FF in both modes, no slew, capacitance or
-  fanout miss, no router marker, DRC and LVS clean, IR drop and port-register skew
-  within their limits. `runs/signoff.csv` holds this run's figures. The ECO's slew
-  rounds read the routed wires again and mended the 36 pins that routing had left
-  over the limit.
-- The project's misses, each in `signoff/pending`: clock skew 63.4 ps against 40 ps,
-  insertion 360.9 ps at SS against 350 ps, and quarter-load power of the standard
-  cells at 41.4% of full load against 40%.
-- Sign-off's notes list what it does not judge: the macros have typical timing views
-  only and no layout (DRC and LVS take them as their LEF pins), the DRC deck ran on
-  89 of the die's 441 windows, the kit has no antenna rules and no LVS deck, and
-  power comes from activity without cell delays.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +13.1 ps at SS (`func`) | R13 `signoff` |
-| hold, every mode and corner | no negative slack | +6.9 ps at SS, +8.5 at TT, +4.9 at FF | R13 `signoff` |
-| slew and capacitance | within the Liberty limits | no pin over | R13 `signoff` |
-| global routing overflow | none | 0 (30.9% of the derated tracks used) | R13 |
-| utilization | 52% | 52.7% routed (die 207.36 um square) | R13 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,433) | R13 `make targets` |
-| SLVT share | at most 25% of cells | 11.2% | R13 `make targets` |
-| clock skew at the flops | 40 ps | 63.4 ps SS, 52.2 TT, 46.7 FF (extracted wires) | R13 `make clock-report`, open |
-| clock insertion | 350 ps | 360.9 ps SS, 290.6 TT, 254.3 FF (extracted wires) | R13 `make clock-report`, open at SS |
-| port registers against the mean clock arrival | within 62.5 ps | 33.3 ps at SS | R13 `signoff` |
-| clock slew | at most 60 ps | 45.4 ps at TT | R13 `signoff` |
-| placed cells | about 82,000 | 81,951 standard cells without fillers, tree, hold and ECO buffers included | R13 `signoff` |
-| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R13 |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R13 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 11.7% (extracted wires, TT) | R13 `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 36.1%; the standard cells alone 41.4%, which the project also judges | R13 `make power-ratios`, open for the standard cells |
-| static IR drop | at most 2.4% at full load | VSS 1.826%, VDD 1.702% | R13 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R13 `signoff` |
+| setup, every mode and corner | no negative slack | +9.3 ps at SS (`func`) | R19 `signoff` |
+| hold, every mode and corner | no negative slack | +2.4 ps at SS, +2.6 at TT, +1.2 at FF | R19 `signoff` |
+| slew and capacitance | within the Liberty limits | 2 pins of one net over the slew limit at SS (356.5 ps against 320 ps) | R19 `signoff`, open |
+| global routing overflow | none | 0 | R19 |
+| utilization | 52% | 52.7% routed (die 207.36 um square) | R19 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,434) | R19 `make targets` |
+| SLVT share | at most 25% of cells | 10.5% | R19 `make targets` |
+| clock skew at the flops | 40 ps | 36.0 ps SS, 37.7 TT, 40.5 FF (extracted wires) | R19 `make clock-report`, open at FF |
+| clock insertion | 350 ps | 346.7 ps SS, 281.5 TT, 248.1 FF (extracted wires) | R19 `make clock-report` |
+| port registers against the mean clock arrival | within 62.5 ps | 26.7 ps | R19 `signoff` |
+| clock slew | at most 60 ps | 43.5 ps at TT | R19 `signoff` |
+| placed cells | about 82,000 | 81,782 standard cells without fillers, tree, hold and ECO buffers included | R19 `make targets` |
+| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R19 |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R19 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 9.5% (extracted wires, TT) | R19 `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R19 `make power-ratios` |
+| static IR drop | at most 2.4% at full load | 1.807% (worst rail) | R19 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R19 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass (R13 `signoff`). Both protocol models pass
-(`make model`).
+of lines and branches, and mutants pass with the same four survivors as release 1.0
+(R19 `signoff`). Both protocol models pass (`make model`). Sign-off's notes list
+what it does not judge: the macros have typical timing views only and no layout (DRC
+and LVS take them as their LEF pins), the kit has no antenna rules and no LVS deck,
+and power comes from activity without cell delays.
 
-The worst path of each mode and corner in sign-off (R13):
+The worst path of each mode and corner in sign-off (R19):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +13.1 | `u_bist.bist_active_reg` to the enable of a root gate clone (`_132235__2/ENA`) | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
-| `func` | TT | +173.4 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_3/ENA` | +8.5 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
-| `func` | FF | +250.1 | the same | +4.9 | the same |
-| `shift` | SS | +1,047.9 | `u_regs.port_wdata[3]_reg` to `u_regs.command_wdata[3]_reg` | +6.9 | `intake_data[555]` to `u_intake.entry0[555]_reg` |
-| `shift` | TT | +1,119.3 | the same | +8.5 | `intake_data[554]` to `u_intake.entry1[554]_reg` |
-| `shift` | FF | +1,157.3 | the same | +4.9 | the same |
+| `func` | SS | +9.3 | `u_intake.head_material[9]_reg` to the enable of an inferred gate clone (`_131318__2/ENA`) | +2.4 | `intake_data[609]` to `u_intake.entry1[609]_reg` |
+| `func` | TT | +152.1 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +2.6 | the same |
+| `func` | FF | +225.7 | the same | +1.2 | the same |
+| `shift` | SS | +1,045.9 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +2.4 | `intake_data[609]` to `u_intake.entry1[609]_reg` |
+| `shift` | TT | +1,116.7 | the same | +2.6 | the same |
+| `shift` | FF | +1,156.1 | the same | +1.2 | the same |
+
+### The clock network at commit `328ae32`
+
+The back-end page, section "Clock network for release 1.1", describes the network and
+the design review table holds its findings (DR-16 to DR-20, RV-1 to RV-5 and PW-1).
+Against release 1.0 (R16) the changes are:
+
+- the dispatch unit's clock gate opens only in the cycles that change the unit, not
+  while batches wait for verdicts, an RTL change made after the freeze for power;
+- the `clk` pin sits at the top of the east row, level with the middle of the sinks;
+- the deepest branches skip a tree level, a root gate's one-step delay goes behind
+  the gate where its enable allows it, the first level uses `BUFx12f`, and a gate's
+  only buffer is kept beside it;
+- the port registers are balanced 10 ps early instead of 20 ps;
+- the ECO stage slows early branches by threshold voltage on the routed wires'
+  extraction before it notes the routed cells, and routes no clock net again.
+
+| figure | R16 (release 1.0) | R19 |
+|---|---|---|
+| skew, SS / TT / FF (ps) | 63.4 / 52.2 / 46.7 | 36.0 / 37.7 / 40.5 |
+| insertion, SS (ps) | 360.9 | 346.7 |
+| quarter load, standard cells | 41.4% | 37.3% |
+| idle, standard cells | 11.7% | 9.5% |
+| tree above the gates (mW) | 1.647 | 1.208 |
+| setup at SS, hold at FF (sign-off, ps) | +13.1, +4.9 | +9.3, +1.2 |
+| ECO hold buffers | 148 | 218 |
+| pins over the slew limit | 0 | 2 |
+
+The four attempts at skew and insertion, and the quarter-load ratio, are in the runs
+records: balancing on placement estimates (R10 to R16), balancing again on a trial
+global route (a study), balancing again on the global routes (R15, `CLOCK_TRIM=1`, off
+by default), and the release 1.1 network (R17 to R19). Only the last met insertion and
+the quarter-load ratio.
+
+### Release 1.0
+
+Release 1.0 is commit `c08fd9d`. The repository holds no tags. Run R16 ran `make
+signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` from a clean clone of that commit with
+an empty build folder in 2 h 37 min and gave `SIGNOFF PASS sutlej_hbu: 28 passed`,
+with setup +13.1 ps at SS, hold +4.9 ps at FF and no slew, capacitance or fanout miss.
+Its project checks failed: skew 63.4 ps at SS, 52.2 at TT and 46.7 at FF, insertion
+360.9 ps at SS, and the standard cells' quarter-load ratio 41.4%. The release bars
+(`signoff run --release`) were not run, since they allow nothing open. Release 1.0
+builds from its commit as before.
 
 ### RTL freeze
 
@@ -185,58 +218,42 @@ the figures that rest on estimates.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Clock skew and insertion.** 63.4 ps and 360.9 ps at SS on extracted wires (R13 and
-  R14), against 40 ps and 350 ps; TT and FF insertion pass. Three attempts have been
-  made, and none meets both limits.
-  1. The present tree (from R10) balances each gate's branches on placement estimates
-     with `BUFx2` delay steps of 16.5 to 20.7 ps. Routing then moves each flop by +0.4
-     to +32.3 ps, more the deeper it is, and the spread grows from 40.8 ps to 65.0 ps
-     at global routing and 63.4 ps extracted. Moving each root gate's delay behind the
-     gate saved clock power but made skew worse (70 to 72 ps at global route).
-  2. A study balanced the branches again on a trial global route inside the tree
-     stage and trimmed each leaf driver by size and threshold voltage. The trial route
-     read about 30 ps later than the global-route stage then did, so every branch was
-     raised too far: skew 56.4 ps at SS and 57.0 at FF, insertion 406.5 ps, and hold
-     -25.0 ps at FF. It was not taken.
-  3. Run R15 balanced the tree again in the global-route stage on its own routes
-     (`CLOCK_TRIM=1`, off by default): delay buffers out of late branches, then early
-     branches slowed by threshold voltage, each trial judged on a whole new estimate.
-     On global-route wires it read 38.1 ps of skew at SS and 28.1 at FF. After
-     routing and the ECO the clock report gave 49.6 ps and 357.1 ps at SS, 41.5 ps at
-     TT and 36.9 ps at FF, a fifth less skew than R14 at every corner, with 311 hold
-     buffers against 148 and the quarter-load ratio unchanged at 41.4%. Sign-off did
-     not run on it. The offset
-     between global-route and extracted arrivals differs by top-level branch (20 to
-     41 ps on average), and the latest flops sit on the branch with the smallest one.
-     Done on R15's extracted wires instead, the flavor step brought skew to 38.1,
-     35.3 and 35.2 ps at SS, TT and FF, with insertion still 357.1 ps at SS and hold
-     not yet repaired (R15 record). The changes that follow are the flavor step in the
-     ECO on the extracted wires, a window for each top-level branch at global
-     routing, and the port registers' early offset kept.
-  Sign-off's own clock checks pass.
-- **Quarter-load power of the standard cells.** 41.4% of their full-load power
-  against 40% (R13 and R14). The specification's ratio, which counts the macros,
-  passes at 36.1%, and idle passes at 11.7%. R14's split by part shows the cause: the
-  tree above the gates draws 1.647 mW at every load, 19% of the quarter-load figure,
-  and the tree below the gates still draws 43% of its full-load power at a quarter of
-  the load. The ratio needs 0.48 mW less power that does not follow the load, for
-  example 29% of the tree above the gates. Putting every root gate's delay behind it
-  lowered an earlier estimate from 41.7% to 40.3% at the cost of skew, and was not
-  taken.
-- **Run time.** R14 rebuilt everything and ran sign-off and the project's checks in
-  3 h 8 min on the present machine at the pinned thread counts: 11 minutes to
-  placement, 9 for the tree and global routing, 41 for detailed routing, 67 for the
-  ECO, 9 for finishing, GDS and views, 33 for sign-off and 25 for the project's checks.
-  `make signoff` now runs the project's checks beside sign-off, which saves the 25.
-  R13 took about six hours on the older machine. The ECO is the longest stage.
-- **ECO router stop.** Every ECO's first router start stops on the `SE` pin of
-  `u_dispatch.batch_in_flight[10]_reg` (`net16232`, DRT-1231), and the ECO recovers by
+- **Clock skew at FF.** 40.5 ps against 40 ps in R19, with 36.0 ps at SS and 37.7 ps
+  at TT. The threshold-voltage trim on the extracted wires judges SS alone and closes
+  the flops there to a 34 ps window; the ECO's hold buffers and slew repairs then
+  left 36.0 ps at SS, and the fast corner spreads the same tree by 4.5 ps more.
+  Judging the trim at FF as well, or a window of about 32 ps, are the next steps;
+  neither has run. Four attempts have been made at skew and insertion:
+  1. balancing on placement estimates (R10 to R16), which routing spread to 63.4 ps
+     at SS;
+  2. balancing again on a trial global route inside the tree stage (a study), which
+     read 30 ps late and raised every branch too far;
+  3. balancing again on the global routes (R15, `CLOCK_TRIM=1`, off by default),
+     which left 49.6 ps at SS because the offset from global-route to extracted
+     arrivals differs by branch;
+  4. the release 1.1 network (R17 to R19), which meets SS, TT and insertion and misses
+     FF by 0.5 ps.
+- **Slew on one data net.** Two pins of net `_043861_` are at 356.5 ps at SS against
+  320 ps (R19). An `AND4x2` drives them over about 45 um. The ECO's slew rounds
+  upsize drivers and buffer far loads only where the driver's edge is fast, so this
+  net kept its slew after both rounds. A buffer beside the driver is the fix that
+  follows; it has not run.
+- **Release 1.1.** Not cut. Its aims were met except for the two items above, but the
+  slew miss is a figure that release 1.0 did not have, so release 1.0 stays the
+  release. The per-branch windows at global routing that the plan review asked for
+  (DR-20) were not built; the trim on the extracted wires was used instead, and the
+  offsets by branch are recorded for R18 and R19.
+- **Run time.** R19 took 2 h 35 min from a clean clone, of which the tree took 7
+  minutes, detailed routing 36 and the ECO 59 with two slew rounds. It shared the
+  machine with R18 for its first hour. `make signoff` runs the project's checks beside
+  sign-off.
+- **ECO router stop.** Every ECO's first router start stops on the `SE` pin of one
+  flop (`net15463` in R19, `net16232` in R16, DRT-1231), and the ECO recovers by
   destroying that net's wires and starting again, which costs a few minutes. Pin
-  access alone finds access points for every pin on the routed and the ECO
-  databases. The stop comes from a routing worker that finds the pin through the
-  net's existing wire but holds none of its access points; the pin's M2 bar crosses
-  a worker edge (R14 record). No placement or grid change is made, since any flop
-  whose `SE` bar crosses such an edge could meet it.
+  access alone finds access points for every pin on the routed and the ECO databases.
+  The stop comes from a routing worker that finds the pin through the net's existing
+  wire but holds none of its access points. No placement or grid change is made for
+  it.
 - **Mutants.** 27 of 30 mutants over all modules are caught (bar 26) and 19 of 20 in
   control logic (bar 14). The limits run now checks that a full table closes the
   oldest open bin (*Sutlej-HBU interface*, section "Bins and ageing"), which catches
@@ -249,11 +266,19 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   unit's clock gate. Section "Test modes" of the same document holds `scan_en` at 0 in
   functional mode.
 - **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. Sign-off judged all of them (2,297 in R11, the ECO's 148 included),
-  with no slew or capacitance miss on them.
-- **CI time.** A clean clone of commit `e05a53e` ran `.ci/run` with an empty HOME in
-  about 14 minutes on three pinned cores beside a routing run, 6 passed and 0 failed.
-  Earlier clean-clone runs on the older machine took 19 to 35 minutes.
+  from synthesis. R19 has 2,461 of them, the ECO's 218 included, against 148 from
+  R16's ECO: the trim lifts the port registers into its window, and their paths from
+  the ports then need more hold delay at FF.
+- **CI time.** A clean clone of commit `28a0fc9` ran `.ci/run` with an empty HOME in
+  about 16 minutes on three pinned cores beside two routing runs, 6 passed and 0
+  failed.
+- **Binning unit gate.** R17's split shows it open in every quarter-load cycle, 0.53
+  mW over its share, because one bin is always open. Changing its enable needs a new
+  root gate and about 500 cells of age compares, and was left out; the quarter-load
+  ratio passes without it.
+- **Measurement scripts.** `checks/gatesim/clock_power.tcl`, `gate_power.tcl` and
+  `power.tcl` each read the Liberty, the constraints and the parasitics with their
+  own copy of the same lines.
 - **Scan-shift check.** Each chain is traced in the netlist and held to its own
   simulated length, and two chains with swapped scan inputs fail
   (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
