@@ -207,8 +207,9 @@ covers each fault.
        +13.1 ps.
      - high
      - Every root gate's enable slack was listed first (R17). A delay moves behind a
-       gate only where 10 ps remain (``CTS_BEHIND_SLACK_PS``), and a gate skips a tree
-       level only where 40 ps remain.
+       gate only where 20 ps remain on placement estimates (``CTS_BEHIND_SLACK_PS``),
+       which leaves room for the 10 ps after routing, and a gate skips a tree level
+       only where 40 ps remain.
      - R17 enable list, setup at SS in sign-off
    * - DR-18
      - Fewer, larger gates at the branch points (R06 to R09) gave 93 to 148 ps of skew
