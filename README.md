@@ -62,7 +62,7 @@ signoff: failed: signoff clock-report
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
 of lines and branches, and mutants pass with the same four survivors as release 1.0
-(R19 `signoff`). Both protocol models pass (`make model`). Sign-off's notes list
+(R19 `signoff`). Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's notes list
 what it does not judge: the macros have typical timing views only and no layout (DRC
 and LVS take them as their LEF pins), the kit has no antenna rules and no LVS deck,
 and power comes from activity without cell delays.
@@ -269,9 +269,9 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   from synthesis. R19 has 2,461 of them, the ECO's 218 included, against 148 from
   R16's ECO: the trim lifts the port registers into its window, and their paths from
   the ports then need more hold delay at FF.
-- **CI time.** A clean clone of commit `28a0fc9` ran `.ci/run` with an empty HOME in
-  about 16 minutes on three pinned cores beside two routing runs, 6 passed and 0
-  failed.
+- **CI time.** A clean clone of commit `8c366a1` ran `.ci/run` with an empty HOME in
+  about 11 minutes on an otherwise idle machine, 6 passed and 0 failed; one of
+  `28a0fc9` took about 16 minutes on three pinned cores beside two routing runs.
 - **Binning unit gate.** R17's split shows it open in every quarter-load cycle, 0.53
   mW over its share, because one bin is always open. Changing its enable needs a new
   root gate and about 500 cells of age compares, and was left out; the quarter-load
