@@ -270,7 +270,7 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   R16's ECO: the trim lifts the port registers into its window, and their paths from
   the ports then need more hold delay at FF.
 - **CI time.** A clean clone of commit `8c366a1` ran `.ci/run` with an empty HOME in
-  about 11 minutes on an otherwise idle machine, 6 passed and 0 failed; one of
+  about 9 minutes on an otherwise idle machine, 6 passed and 0 failed; one of
   `28a0fc9` took about 16 minutes on three pinned cores beside two routing runs.
 - **Binning unit gate.** R17's split shows it open in every quarter-load cycle, 0.53
   mW over its share, because one bin is always open. Changing its enable needs a new
