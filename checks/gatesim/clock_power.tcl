@@ -1,44 +1,17 @@
 # Power of the clock tree above the gates
 read_db $::env(POWER_ODB)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+
+# Read the libraries, constraints, parasitics and activity
+# The parasitics variable stays set to spef, global_route or placement for the
+# reports below.
+set power_label clock_power
 set parasitics [expr {[info exists ::env(POWER_PARASITICS)] ? $::env(POWER_PARASITICS) : "placement"}]
-
-# Read the constraints and the wire parasitics
-# Estimates from global routes need the clocks propagated.
-if {$::env(POWER_SPEF) ne ""} {
-  set ::clock_tree_built 1
-  read_sdc $::env(POWER_SDC)
-  read_spef $::env(POWER_SPEF)
-  set parasitics spef
-  puts "clock_power: parasitics from $::env(POWER_SPEF)"
-} elseif {$parasitics eq "global_route"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(POWER_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  if {![grt::have_routes]} {
-    error "clock_power: $::env(POWER_ODB) holds no global routes"
-  }
-  estimate_parasitics -global_routing
-  puts "clock_power: parasitics estimated from the global routes in the database"
-} elseif {$parasitics eq "placement"} {
-  set ::clock_tree_built 0
-  read_sdc $::env(POWER_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  puts "clock_power: parasitics estimated from placement"
-} else {
-  error "clock_power: POWER_PARASITICS must be placement or global_route, not $parasitics"
-}
-
-# Annotate the bench activity
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+set route_source "the global routes in the database"
+source [file dirname [info script]]/power_setup.tcl
 puts "clock_power: activity from $::env(POWER_SAIF)"
 report_activity_annotation
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Classify a cell on the tree above the gates
 proc kind_of {inst depth} {

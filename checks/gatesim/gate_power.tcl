@@ -1,26 +1,11 @@
 # Power below each root clock gate
 read_db $::env(POWER_ODB)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
 
-# Read the functional constraints and the wire parasitics
-if {$::env(POWER_SPEF) ne ""} {
-  set ::clock_tree_built 1
-  read_sdc $::env(POWER_SDC)
-  read_spef $::env(POWER_SPEF)
-  puts "gate_power: parasitics from $::env(POWER_SPEF)"
-} else {
-  set ::clock_tree_built 0
-  read_sdc $::env(POWER_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  puts "gate_power: parasitics estimated from placement"
-}
-
-# Annotate the bench activity
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+# Read the libraries, constraints, parasitics and activity
+# Without POWER_SPEF the wires are always estimated from placement.
+set power_label gate_power
+set parasitics placement
+source [file dirname [info script]]/power_setup.tcl
 puts "gate_power: activity from $::env(POWER_SAIF)"
 
 # Find the root gates

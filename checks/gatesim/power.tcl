@@ -2,38 +2,15 @@
 read_db $::env(POWER_ODB)
 source [file dirname [info script]]/net_names.tcl
 puts "power: [rename_shared_nets] nets renamed that shared an instance's name"
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
 
-# Read the functional constraints and the wire parasitics
-# Without extracted parasitics the wires are estimated from placement and the
-# clocks stay ideal, as before the tree is built.
-if {$::env(POWER_SPEF) ne ""} {
-  set ::clock_tree_built 1
-  read_sdc $::env(POWER_SDC)
-  read_spef $::env(POWER_SPEF)
-  puts "power: parasitics from $::env(POWER_SPEF)"
-} elseif {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "global_route"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(POWER_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  if {![grt::have_routes]} {
-    error "power: $::env(POWER_ODB) holds no global routes"
-  }
-  estimate_parasitics -global_routing
-  puts "power: parasitics estimated from the global routes"
-} else {
-  set ::clock_tree_built 0
-  read_sdc $::env(POWER_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  puts "power: parasitics estimated from placement"
-}
+# Read the libraries, constraints, parasitics and activity
+# Any estimate other than global routes is taken from placement.
+set power_label power
+set parasitics [expr {[info exists ::env(POWER_PARASITICS)] && $::env(POWER_PARASITICS) eq "global_route"
+                      ? "global_route" : "placement"}]
+source [file dirname [info script]]/power_setup.tcl
 
-# Annotate the bench activity and report
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+# Report the activity and the power
 puts "power: activity annotation"
 report_activity_annotation
 puts "power: power report"
