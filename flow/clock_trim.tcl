@@ -1,8 +1,14 @@
 # Clock trim procedures
+# Arrivals are kept as a list with one entry for each corner in trim_corners,
+# and each corner has its own window, from trim_earliest to trim_latest. A
+# session that sets trim_corners also defines trim_arrivals for them.
 set trim_clock clk
+if {![info exists trim_corners]} {
+  set trim_corners {ss}
+}
 if {![info exists trim_latest]} {
-  set trim_latest $::env(CLOCK_TRIM_LATEST_PS)
-  set trim_earliest [expr {$trim_latest - $::env(CLOCK_TRIM_WINDOW_PS)}]
+  set trim_latest [list $::env(CLOCK_TRIM_LATEST_PS)]
+  set trim_earliest [list [expr {$::env(CLOCK_TRIM_LATEST_PS) - $::env(CLOCK_TRIM_WINDOW_PS)}]]
 }
 
 # Take arrivals without the late derate
@@ -65,33 +71,52 @@ proc trim_walk {net depth} {
   return $pins
 }
 
-proc trim_arrival {pin} {
-  return [expr {[get_property $pin arrival_max_rise] / $::trim_derate}]
+proc trim_arrivals {pin} {
+  return [list [expr {[get_property $pin arrival_max_rise] / $::trim_derate}]]
 }
 
 # Cost of flops outside the window
-proc trim_cost {names {shift 0.0}} {
-  set cost 0.0
-  set low inf
-  set high -inf
-  foreach name $names {
-    set arrival [expr {$::trim_cache($name) + $shift}]
-    set cost [expr {$cost + max(0.0, $arrival - $::trim_latest) + max(0.0, $::trim_earliest - $arrival)}]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
+# Returns the cost, the earliest and the latest arrival, each a list with one
+# entry for each corner. shifts holds one shift for each corner.
+proc trim_cost {names {shifts {}}} {
+  set costs {}
+  set lows {}
+  set highs {}
+  set index 0
+  foreach corner $::trim_corners {
+    set shift [expr {$shifts eq {} ? 0.0 : [lindex $shifts $index]}]
+    set latest [lindex $::trim_latest $index]
+    set earliest [lindex $::trim_earliest $index]
+    set cost 0.0
+    set low inf
+    set high -inf
+    foreach name $names {
+      set arrival [expr {[lindex $::trim_cache($name) $index] + $shift}]
+      set cost [expr {$cost + max(0.0, $arrival - $latest) + max(0.0, $earliest - $arrival)}]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+    lappend costs $cost
+    lappend lows $low
+    lappend highs $high
+    incr index
   }
-  return [list $cost $low $high]
+  return [list $costs $lows $highs]
+}
+
+proc trim_sum {values} {
+  return [tcl::mathop::+ 0.0 {*}$values]
 }
 
 proc trim_refresh {names} {
   foreach name $names {
-    set ::trim_cache($name) [trim_arrival [get_pins $name]]
+    set ::trim_cache($name) [trim_arrivals [get_pins $name]]
   }
 }
 
 # Sample a cell's flops
 proc trim_sample {names} {
-  set sorted [lsort -command {apply {{a b} {expr {$::trim_cache($a) < $::trim_cache($b) ? -1 : 1}}}} $names]
+  set sorted [lsort -command {apply {{a b} {expr {[lindex $::trim_cache($a) 0] < [lindex $::trim_cache($b) 0] ? -1 : 1}}}} $names]
   set count [llength $sorted]
   if {$count <= 6} {
     return $sorted
@@ -105,16 +130,24 @@ proc trim_sample {names} {
 
 proc trim_summary {label} {
   trim_refresh $::trim_all
-  lassign [trim_cost $::trim_all] cost low high
-  set outside 0
-  foreach pin $::trim_all {
-    set arrival $::trim_cache($pin)
-    if {$arrival > $::trim_latest || $arrival < $::trim_earliest} {
-      incr outside
+  lassign [trim_cost $::trim_all] costs lows highs
+  set index 0
+  foreach corner $::trim_corners {
+    set latest [lindex $::trim_latest $index]
+    set earliest [lindex $::trim_earliest $index]
+    set outside 0
+    foreach pin $::trim_all {
+      set arrival [lindex $::trim_cache($pin) $index]
+      if {$arrival > $latest || $arrival < $earliest} {
+        incr outside
+      }
     }
+    set low [lindex $lows $index]
+    set high [lindex $highs $index]
+    puts [format "clock_trim: %s: %s: %d flops from %.1f to %.1f ps, skew %.1f ps, %d outside %.0f to %.0f ps" \
+            $label $corner [llength $::trim_all] $low $high [expr {$high - $low}] $outside $earliest $latest]
+    incr index
   }
-  puts [format "clock_trim: %s: %d flops from %.1f to %.1f ps, skew %.1f ps, %d outside %.0f to %.0f ps" \
-          $label [llength $::trim_all] $low $high [expr {$high - $low}] $outside $::trim_earliest $::trim_latest]
 }
 
 # Report skew at the fast corner
@@ -154,26 +187,45 @@ proc trim_master {master flavor} {
   return $name
 }
 
-# Measure each cell's mean shift
+# Measure each cell's mean shift at each corner
 proc trim_shifts {cells before} {
   set shifts {}
   foreach name $cells {
-    set sum 0.0
     set pins [dict get $before $name]
+    set sums [lrepeat [llength $::trim_corners] 0.0]
     foreach pin $pins {
-      set sum [expr {$sum + [trim_arrival [get_pins $pin]] - $::trim_cache($pin)}]
+      set index 0
+      foreach arrival [trim_arrivals [get_pins $pin]] {
+        lset sums $index [expr {[lindex $sums $index] + $arrival - [lindex $::trim_cache($pin) $index]}]
+        incr index
+      }
     }
-    dict set shifts $name [expr {$sum / [llength $pins]}]
+    dict set shifts $name [lmap sum $sums {expr {$sum / [llength $pins]}}]
   }
   return $shifts
 }
 
 # Slow one level's early cells by threshold voltage
+# A cell is a candidate where some flop below it is early at a corner and none
+# is past the latest at any corner. A flavor is kept only if no corner's cost
+# rises and the sum falls, so that a gain at one corner never costs another.
 proc trim_flavors {cells} {
   set chosen {}
   foreach name $cells {
-    lassign [trim_cost $::trim_pins($name)] cost low high
-    if {$low < $::trim_earliest && $high < $::trim_latest} {
+    lassign [trim_cost $::trim_pins($name)] costs lows highs
+    set early 0
+    set late 0
+    set index 0
+    foreach corner $::trim_corners {
+      if {[lindex $lows $index] < [lindex $::trim_earliest $index]} {
+        set early 1
+      }
+      if {[lindex $highs $index] >= [lindex $::trim_latest $index]} {
+        set late 1
+      }
+      incr index
+    }
+    if {$early && !$late} {
       lappend chosen $name
     }
   }
@@ -201,12 +253,18 @@ proc trim_flavors {cells} {
   foreach name $chosen {
     set pins $::trim_pins($name)
     set best {}
-    set best_cost [lindex [trim_cost $pins] 0]
+    set best_costs [lindex [trim_cost $pins] 0]
     foreach flavor {L R} {
       set trial [lindex [trim_cost $pins [dict get $trials $flavor $name]] 0]
-      if {$trial < $best_cost - 0.01} {
+      set worse 0
+      foreach old $best_costs new $trial {
+        if {$new > $old + 0.01} {
+          set worse 1
+        }
+      }
+      if {!$worse && [trim_sum $trial] < [trim_sum $best_costs] - 0.01} {
         set best $flavor
-        set best_cost $trial
+        set best_costs $trial
       }
     }
     if {$best ne {}} {
@@ -246,8 +304,10 @@ proc trim_delays {step} {
     if {[llength $pins] == 0 || [info exists ::trim_moved([lindex $pins 0])]} {
       continue
     }
-    lassign [trim_cost $pins] cost low high
-    if {$high <= $::trim_latest || $low - $step < $::trim_earliest} {
+    lassign [trim_cost $pins] costs lows highs
+    set low [lindex $lows 0]
+    set high [lindex $highs 0]
+    if {$high <= [lindex $::trim_latest 0] || $low - $step < [lindex $::trim_earliest 0]} {
       continue
     }
     set input [[$inst findITerm A] getNet]

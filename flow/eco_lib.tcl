@@ -34,29 +34,44 @@ proc eco_slew_report {share} {
   return [lsort -unique $pins]
 }
 
-# Buffer the far loads of nets with a fast driver
+# Buffer the far loads of slow nets
 # repair_design leaves a net whose driver's edge is fast, although on a long
 # net the wire can slow the edge at the far loads past the limit. Each load
-# over 95% of the limit on a net whose driver is under half of it is buffered.
+# over ECO_SLEW_SHARE of the limit on a net whose driver is under half of it is
+# buffered near the load.
+# A net whose driver is itself over half the limit is slow because the driver
+# carries the whole wire, and a buffer near the loads leaves that wire on it.
+# Such a net's loads beyond ECO_SLEW_RADIUS_UM from the driver go behind one
+# buffer beside the driver, which then sees a short wire and one input. Clock
+# nets are left to the tree.
 proc eco_buffer_far_loads {prefix} {
   set block [ord::get_db_block]
   set slew_limit $::env(ECO_SLEW_LIMIT_PS)
   set slow_loads [dict create]
-  foreach pin_name [eco_slew_report 0.95] {
+  set slow_drivers [dict create]
+  foreach pin_name [eco_slew_report [expr {$::env(ECO_SLEW_SHARE) / 100.0}]] {
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
       continue
     }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property $driver slew_max] > 0.5 * $slew_limit} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
       continue
     }
-    dict lappend slow_loads [get_full_name $driver] [sta::sta_to_db_pin $pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    if {[get_property $driver slew_max] > 0.5 * $slew_limit} {
+      dict set slow_drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+    } else {
+      dict lappend slow_loads [get_full_name $driver] $db_pin
+    }
   }
+  set buffers [eco_buffer_beside_drivers ${prefix}_driver $slow_drivers]
   set radius [expr {$::env(ECO_SLEW_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
   set fanout $::env(ECO_SLEW_FANOUT)
   set split_nets 0
-  set buffers 0
   dict for {driver_name iterms} $slow_loads {
 
     # Cut the slow loads into groups along the longer side of their box
@@ -105,16 +120,48 @@ proc eco_buffer_far_loads {prefix} {
     }
     puts "eco: $driver_name drives [llength $iterms] slow loads, now behind $count buffers"
   }
-  puts "eco: $split_nets nets with slow far loads, $buffers buffers"
+  puts "eco: $split_nets nets with slow far loads, $buffers buffers in all"
+  return $buffers
+}
+
+# Put the far loads of slow drivers behind a buffer beside the driver
+# drivers maps each driver's name to its pin in the database.
+proc eco_buffer_beside_drivers {prefix drivers} {
+  set block [ord::get_db_block]
+  set radius [expr {$::env(ECO_SLEW_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
+  set buffers 0
+  dict for {driver_name driver} $drivers {
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [centre [$iterm getBBox]] load_x load_y
+      if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $radius} {
+        lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+                         -filter "name == [[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] == 0} {
+      puts "eco: $driver_name is slow with every load within $::env(ECO_SLEW_RADIUS_UM) um, left to repair_design"
+      continue
+    }
+    incr buffers
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+      -location [list [um $driver_x] [um $driver_y]] -buffer_name ${prefix}_$buffers -net_name ${prefix}_${buffers}_net
+    puts "eco: $driver_name is slow, its [llength $loads] far loads are now behind a buffer beside it"
+  }
+  puts "eco: [dict size $drivers] nets with a slow driver, $buffers buffers beside their drivers"
   return $buffers
 }
 
 # Repair slew, capacitance and fanout
-# Slew is repaired 5% inside the limit, since the nets that the ECO routes
-# again change their wires after this repair.
+# Slew is repaired ECO_REPAIR_SLEW_MARGIN percent inside the limit, since the
+# nets that the ECO routes again change their wires after this repair.
 proc eco_repair_design {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 5
+  repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

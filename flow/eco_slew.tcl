@@ -15,18 +15,22 @@ foreach corner $corners {
 }
 set_propagated_clock [all_clocks]
 
-# Count the pins over the limit
+# Count the pins over the share of the limit
 # The nets that the ECO changed come back from the router with new wires, which
-# can be far longer than the ones the repair saw.
+# can be far longer than the ones the repair saw. A round runs while a pin is
+# over ECO_SLEW_SHARE percent of the limit, so that sign-off's own extraction
+# finds room left on every pin.
+set share [expr {$::env(ECO_SLEW_SHARE) / 100.0}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-set over [eco_slew_report 1.0]
+set over [eco_slew_report $share]
+set over_limit [eco_slew_report 1.0]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$over eq {}} {
-  puts "eco_slew: round $round: no pin over the slew limit on the routed wires"
+  puts "eco_slew: round $round: no pin over $::env(ECO_SLEW_SHARE)% of the slew limit on the routed wires"
   exit 0
 }
 set nets [lsort -unique [lmap pin_name $over {get_full_name [get_nets -of_objects [get_pins $pin_name]]}]]
-puts "eco_slew: round $round: [llength $over] pins over the slew limit on [llength $nets] nets: [lrange $nets 0 9]"
+puts "eco_slew: round $round: [llength $over] pins over $::env(ECO_SLEW_SHARE)% of the slew limit, [llength $over_limit] of them over the limit, on [llength $nets] nets: [lrange $nets 0 9]"
 if {$round > $::env(ECO_SLEW_ROUNDS)} {
   puts "eco_slew: no round left, the pins stand for sign-off to judge"
   exit 0
@@ -38,10 +42,10 @@ set old_insts [eco_note_cells]
 global_route -start_incremental
 eco_buffer_far_loads eco_slew${round}
 
-# Upsize the drivers of nets still over the limit
+# Upsize the drivers of nets still over the share
 unset_case_analysis [get_ports {scan_en test_mode}]
 set upsized 0
-foreach net_name [lsort -unique [lmap pin_name [eco_slew_report 1.0] {
+foreach net_name [lsort -unique [lmap pin_name [eco_slew_report $share] {
     get_full_name [get_nets -of_objects [get_pins $pin_name]]}]] {
   set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
   if {[llength $driver] == 1} {

@@ -7,22 +7,46 @@ read_db $eco_dir/named.odb
 file copy -force $eco_dir/named.odb $eco_dir/untrimmed.odb
 
 set ::clock_tree_built 1
-set corners {ss}
+set corners {ss tt ff}
+foreach kind {SEQ COMB} {
+  set ::env(LIB_${kind}_TT) [string map {_SS_ _TT_} $::env(LIB_${kind}_SS)]
+}
 source [file dirname [info script]]/load.tcl
 
-# Time at SS alone with the extracted wires
-read_spef $eco_dir/route.spef
+# Time at SS, TT and FF with the extracted wires
+foreach corner $corners {
+  read_spef -corner $corner $eco_dir/route.spef
+}
 set_propagated_clock [all_clocks]
 
-# Take arrivals as the clock report does
-# With one corner loaded, the midpoint of the early and late arrival leaves the
-# derates out. The parasitics come from the SPEF and survive a flavor swap, so
-# no estimate is made between trials.
-set trim_latest 0.0
-set trim_earliest 0.0
+# Take arrivals as the clock report does, at each corner
+# The clock report loads one corner at a time and takes the midpoint of the
+# early and late arrival, which leaves the derates out. Here the three corners
+# share one session: a flop's clock pin has one rising path for each corner,
+# and the corners' arrivals keep the order SS, TT, FF, since the same tree is
+# slower at SS than at TT and at TT than at FF. The parasitics come from the
+# SPEF and survive a flavor swap, so no estimate is made between trials.
+set trim_corners $corners
+set trim_latest {}
+set trim_earliest {}
 source [file dirname [info script]]/clock_trim.tcl
-proc trim_arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+proc trim_arrivals {pin} {
+  # The paths are read directly, so the arrivals must be up to date
+  sta::find_timing_cmd 0
+  set vertex [lindex [$pin vertices] 0]
+  foreach min_max {max min} {
+    set arrivals {}
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      lappend arrivals [[$iterator next] arrival]
+    }
+    $iterator finish
+    if {[llength $arrivals] != [llength $::trim_corners]} {
+      error "eco_trim: [get_full_name $pin] has [llength $arrivals] $min_max arrivals for [llength $::trim_corners] corners"
+    }
+    set by_corner($min_max) [lsort -real -decreasing $arrivals]
+  }
+  return [lmap late $by_corner(max) early $by_corner(min) {expr {1e12 * ($late + $early) / 2.0}}]
 }
 proc trim_estimate {} {}
 
@@ -33,15 +57,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Set the window below the latest flop
+# Set each corner's window below its latest flop
 trim_build
 trim_measure
-set latest -inf
-foreach pin $::trim_all {
-  set latest [expr {max($latest, $::trim_cache($pin))}]
+set index 0
+foreach corner $trim_corners {
+  set latest -inf
+  foreach pin $::trim_all {
+    set latest [expr {max($latest, [lindex $::trim_cache($pin) $index])}]
+  }
+  lappend trim_latest $latest
+  lappend trim_earliest [expr {$latest - $::env(ECO_TRIM_WINDOW_PS)}]
+  incr index
 }
-set trim_latest $latest
-set trim_earliest [expr {$latest - $::env(ECO_TRIM_WINDOW_PS)}]
 trim_summary "extracted"
 
 # Slow the early branches, leaf drivers first

@@ -62,9 +62,12 @@ trim_corner_summary ff
 # globally and the repair ran for over half an hour without finishing. The scan
 # enable nets are repaired again, because placement estimates left many SE pins
 # over the slew limit.
+# Slew is repaired GR_SLEW_MARGIN percent inside the limit. The estimate gives
+# a wire less capacitance than extraction does, so that a pin's routed slew
+# reads a median 1.19 and a 90th percentile 1.32 times its estimate here.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $::env(GR_SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 

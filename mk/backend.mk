@@ -65,14 +65,20 @@ export CLOCK_TRIM_LATEST_PS ?= 378
 export CLOCK_TRIM_WINDOW_PS ?= 32
 export CLOCK_TRIM_ROUNDS ?= 2
 export CLOCK_TRIM_DELAY_PS ?= 18
+# Repair at global routing works GR_SLEW_MARGIN percent inside the slew limit,
+# since extraction reads the routed wires slower than the estimate there.
+export GR_SLEW_MARGIN ?= 20
 CLOCK_TRIM_SETTINGS = $(if $(filter 1,$(CLOCK_TRIM)),$(CLOCK_TRIM_LATEST_PS) $(CLOCK_TRIM_WINDOW_PS) $(CLOCK_TRIM_ROUNDS) $(CLOCK_TRIM_DELAY_PS))
 
 # Clock trim on the extracted wires
 # Before the ECO notes the routed cells, early branches are slowed by threshold
 # voltage until every flop on clk lies within ECO_TRIM_WINDOW_PS below the
-# latest one at SS (ECO_TRIM=0 leaves the tree as routed).
+# latest one at each of SS, TT and FF (ECO_TRIM=0 leaves the tree as routed).
+# A swap is kept only where no corner moves away from its window. Sign-off's
+# extraction after the ECO read skew about 2 ps wider than the trim's, and the
+# limit is 40 ps.
 ECO_TRIM ?= 1
-export ECO_TRIM_WINDOW_PS ?= 34
+export ECO_TRIM_WINDOW_PS ?= 33
 export ECO_TRIM_ENABLE_SLACK_PS ?= 10
 
 # Routing and finishing
@@ -84,17 +90,22 @@ export ROUTE_ITERATIONS ?= 64
 # its stubborn-tile passes then take 7 to 9 minutes each where markers stay, so
 # it stops after ECO_ROUTE_ITERATIONS and leaves what remains to sign-off.
 export ECO_ROUTE_ITERATIONS ?= 20
-# Before its repair, the ECO buffers the loads whose edge is within 5% of the
+# Before its repair, the ECO buffers the loads over ECO_SLEW_SHARE percent of the
 # slow corner's slew limit (the Liberty's 320 ps) on nets whose driver's edge is
 # fast, at most ECO_SLEW_FANOUT of them to a buffer, with the other loads within
-# ECO_SLEW_RADIUS_UM.
+# ECO_SLEW_RADIUS_UM. On a net whose driver's own edge is over half the limit,
+# the loads beyond ECO_SLEW_RADIUS_UM go behind one buffer beside the driver.
+# repair_design then works ECO_REPAIR_SLEW_MARGIN percent inside the limit.
 export ECO_SLEW_LIMIT_PS ?= 320
+export ECO_SLEW_SHARE ?= 95
+export ECO_REPAIR_SLEW_MARGIN ?= 10
 export ECO_SLEW_RADIUS_UM ?= 10
 export ECO_SLEW_FANOUT ?= 16
 export ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 # The nets that the ECO changes are routed again and can come back longer. After
-# routing, the ECO reads its extracted wires and, while a pin is over the slew
-# limit, repairs and routes again, at most ECO_SLEW_ROUNDS more times.
+# routing, the ECO reads its extracted wires and, while a pin is over
+# ECO_SLEW_SHARE percent of the slew limit, repairs and routes again, at most
+# ECO_SLEW_ROUNDS more times.
 export ECO_SLEW_ROUNDS ?= 2
 ROUTE_THREADS ?= 12
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
@@ -145,9 +156,9 @@ GDS_INPUTS = flow/gds.py $(BACKEND_DIR)/final.def
 VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl flow/view_sdc.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/final.odb
 
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
-$(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS) $$(CLOCK_TRIM_SETTINGS)))
+$(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS) $$(CLOCK_TRIM_SETTINGS) $$(GR_SLEW_MARGIN)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ROUTE_THREADS) $$(HOLD_ECO) $$(ECO_TRIM) $$(ECO_TRIM_WINDOW_PS) $$(ECO_TRIM_ENABLE_SLACK_PS) $$(CLOCK_TRIM_ROUNDS)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ECO_SLEW_SHARE) $$(ECO_REPAIR_SLEW_MARGIN) $$(ROUTE_THREADS) $$(HOLD_ECO) $$(ECO_TRIM) $$(ECO_TRIM_WINDOW_PS) $$(ECO_TRIM_ENABLE_SLACK_PS) $$(CLOCK_TRIM_ROUNDS)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))

@@ -142,6 +142,17 @@ clock-power gate-power:
 	    grep -E '^$(subst -,_,$@): ' $(GATESIM_DIR)/power/$(subst -,_,$@)_$$run.log | head -n 40; \
 	done
 
+# worst-slew lists the slowest edges at SS on sign-off's extracted wires
+SLEW_SPEF ?= $(BUILD)/signoff/sutlej_hbu/parasitics/SS.spef
+SLEW_COUNT ?= 10
+.PHONY: worst-slew
+worst-slew:
+	@mkdir -p $(BUILD)/checks
+	SLEW_ODB=$(ODB) SLEW_SPEF="$(SLEW_SPEF)" SLEW_SDC=constraints/func.sdc SLEW_COUNT=$(SLEW_COUNT) SLEW_FLOOR_PCT=80 \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) checks/worst_slew.tcl >$(BUILD)/checks/worst_slew.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/checks/worst_slew.log; echo "worst-slew: FAIL"; exit 1; }
+	@grep -E '^worst_slew: ' $(BUILD)/checks/worst_slew.log
+
 # Setup slack at the enable of every root gate at SS
 enable-slack:
 	@mkdir -p $(BUILD)/checks
