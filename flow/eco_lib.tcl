@@ -42,13 +42,15 @@ proc eco_slew_report {share} {
 # A net whose driver is itself over half the limit is slow because the driver
 # carries the whole wire, and a buffer near the loads leaves that wire on it.
 # Such a net's loads beyond ECO_SLEW_RADIUS_UM from the driver go behind one
-# buffer beside the driver, which then sees a short wire and one input. Clock
-# nets are left to the tree.
+# ECO_SLEW_DRIVER_BUFFER beside the driver, which then sees a short wire and one
+# input. Where such a buffer is itself still slow after routing, it is upsized
+# rather than given another buffer beside it. Clock nets are left to the tree.
 proc eco_buffer_far_loads {prefix} {
   set block [ord::get_db_block]
   set slew_limit $::env(ECO_SLEW_LIMIT_PS)
   set slow_loads [dict create]
   set slow_drivers [dict create]
+  set upsize_drivers [dict create]
   foreach pin_name [eco_slew_report [expr {$::env(ECO_SLEW_SHARE) / 100.0}]] {
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
@@ -63,10 +65,17 @@ proc eco_buffer_far_loads {prefix} {
       continue
     }
     if {[get_property $driver slew_max] > 0.5 * $slew_limit} {
-      dict set slow_drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+      if {[string match *_driver_* [get_full_name [get_cells -of_objects $driver]]]} {
+        dict set upsize_drivers [get_full_name $driver] $driver
+      } else {
+        dict set slow_drivers [get_full_name $driver] [sta::sta_to_db_pin $driver]
+      }
     } else {
       dict lappend slow_loads [get_full_name $driver] $db_pin
     }
+  }
+  dict for {driver_name driver} $upsize_drivers {
+    eco_upsize_driver $driver
   }
   set buffers [eco_buffer_beside_drivers ${prefix}_driver $slow_drivers]
   set radius [expr {$::env(ECO_SLEW_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
@@ -148,7 +157,7 @@ proc eco_buffer_beside_drivers {prefix drivers} {
       continue
     }
     incr buffers
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+    insert_buffer -buffer_cell $::env(ECO_SLEW_DRIVER_BUFFER) -load_pins $loads \
       -location [list [um $driver_x] [um $driver_y]] -buffer_name ${prefix}_$buffers -net_name ${prefix}_${buffers}_net
     puts "eco: $driver_name is slow, its [llength $loads] far loads are now behind a buffer beside it"
   }

@@ -94,10 +94,13 @@ export ECO_ROUTE_ITERATIONS ?= 20
 # slow corner's slew limit (the Liberty's 320 ps) on nets whose driver's edge is
 # fast, at most ECO_SLEW_FANOUT of them to a buffer, with the other loads within
 # ECO_SLEW_RADIUS_UM. On a net whose driver's own edge is over half the limit,
-# the loads beyond ECO_SLEW_RADIUS_UM go behind one buffer beside the driver.
-# repair_design then works ECO_REPAIR_SLEW_MARGIN percent inside the limit.
+# the loads beyond ECO_SLEW_RADIUS_UM go behind one ECO_SLEW_DRIVER_BUFFER beside
+# the driver. repair_design then works ECO_REPAIR_SLEW_MARGIN percent inside the
+# limit. Sign-off's extraction read the slowest pins up to 2% above the ECO's
+# own, so the share is kept 2% under the aim of 95%.
 export ECO_SLEW_LIMIT_PS ?= 320
-export ECO_SLEW_SHARE ?= 95
+export ECO_SLEW_SHARE ?= 93
+export ECO_SLEW_DRIVER_BUFFER ?= BUFx12f_ASAP7_75t_L
 export ECO_REPAIR_SLEW_MARGIN ?= 10
 export ECO_SLEW_RADIUS_UM ?= 10
 export ECO_SLEW_FANOUT ?= 16
@@ -158,7 +161,7 @@ VIEWS_INPUTS = flow/extract.tcl flow/cut_resistance.tcl flow/views.tcl flow/view
 $(eval $(call backend_inputs,cts,$(CTS_INPUTS),$$(BACKEND_VARIABLES) $$(TREE_SETTINGS)))
 $(eval $(call backend_inputs,global_route,$(GLOBAL_ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_THREADS) $$(CLOCK_TRIM_SETTINGS) $$(GR_SLEW_MARGIN)))
 $(eval $(call backend_inputs,route,$(ROUTE_INPUTS),$$(BACKEND_VARIABLES) $$(ROUTE_ITERATIONS) $$(ROUTE_THREADS)))
-$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ECO_SLEW_SHARE) $$(ECO_REPAIR_SLEW_MARGIN) $$(ROUTE_THREADS) $$(HOLD_ECO) $$(ECO_TRIM) $$(ECO_TRIM_WINDOW_PS) $$(ECO_TRIM_ENABLE_SLACK_PS) $$(CLOCK_TRIM_ROUNDS)))
+$(eval $(call backend_inputs,eco,$(ECO_INPUTS),$$(BACKEND_VARIABLES) $$(HOLD_MARGIN_PS) $$(CTS_HOLD_BUFFERS) $$(ECO_ROUTE_ITERATIONS) $$(ECO_SLEW_LIMIT_PS) $$(ECO_SLEW_RADIUS_UM) $$(ECO_SLEW_FANOUT) $$(ECO_SLEW_BUFFER) $$(ECO_SLEW_ROUNDS) $$(ECO_SLEW_SHARE) $$(ECO_SLEW_DRIVER_BUFFER) $$(ECO_REPAIR_SLEW_MARGIN) $$(ROUTE_THREADS) $$(HOLD_ECO) $$(ECO_TRIM) $$(ECO_TRIM_WINDOW_PS) $$(ECO_TRIM_ENABLE_SLACK_PS) $$(CLOCK_TRIM_ROUNDS)))
 $(eval $(call backend_inputs,finish,$(FINISH_INPUTS),$$(BACKEND_VARIABLES) $$(FILL_CELLS)))
 $(eval $(call backend_inputs,gds,$(GDS_INPUTS),$$(BACKEND_VARIABLES)))
 $(eval $(call backend_inputs,views,$(VIEWS_INPUTS),$$(BACKEND_VARIABLES) $$(VIEW_CORNERS)))
