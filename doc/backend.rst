@@ -224,10 +224,15 @@ ps of insertion at SS and 39.5% at quarter load. Its changes, as built:
    0.02 mW at full load, which gives (8.598 - 0.45) / (20.757 - 0.02) = 39.3%.
 7. **Threshold-voltage trim on the extracted wires.** ``flow/eco_trim.tcl`` runs in
    the ECO stage before the ECO notes the routed cells. It reads the routed wires'
-   SPEF at SS alone and slows early branches by threshold voltage, leaf drivers first
-   and up to four levels above them, until every flop on ``clk`` lies within 34 ps
-   (``ECO_TRIM_WINDOW_PS``) below the latest, with arrivals taken as the clock report
-   takes them. A flavor swap keeps the footprint, the pins and the parasitics, so the
+   SPEF at SS, TT and FF in one session and slows early branches by threshold
+   voltage, leaf drivers first and up to four levels above them, until every flop on
+   ``clk`` lies within 33 ps (``ECO_TRIM_WINDOW_PS``) below the latest flop of each
+   corner, with arrivals taken as the clock report takes them. A cell is slowed only
+   where some flop below it is early at a corner and none is the latest at any
+   corner, and a flavor is kept only where no corner's distance from its window
+   grows. A flavor swap moves arrivals by a different amount at each corner, so a
+   trim judged at SS alone left FF 6.4 ps wider than at global route in R19. A
+   flavor swap keeps the footprint, the pins and the parasitics, so the
    ECO routes none of the trimmed nets again (DR-19) and prints how many clock nets it
    does route again. A slower gate needs more enable setup while its edge stays where
    it was, and the ECO cannot resize a gate, so every gate left with less than 10 ps
@@ -264,6 +269,15 @@ such a repair did not finish within 35 minutes. Detailed routing runs on M2 to M
 and reaches pins on M1. M8 and M9 carry only the supply mesh. The kit has no
 antenna rules, so ``check_antennas`` finds nothing to repair.
 
+Slew is repaired there 20% inside the limit (``GR_SLEW_MARGIN``). The estimate gives
+a wire less capacitance than extraction does (19.7 fF against 25.5 fF on net
+``_043861_`` in R19), and on R19 the routed slew of the 4,584 pins over 240 ps read a
+median 1.19 and a 90th percentile 1.32 times their estimate at global route. With no
+margin, 533 pins came back over the limit after routing, all of which the ECO had to
+repair on routed wires. With the margin the stage put 223 buffers on 128 nets in R20a,
+and the ECO found 16 nets with a slow driver on the routed wires, where the same rule
+finds 66 on R19's.
+
 Hold ECO
 --------
 
@@ -285,10 +299,18 @@ against 0.32 ns) on three nets that the ECO had seen within it.
 far loads of long nets whose driver's edge is fast: ``repair_design`` leaves such
 nets, and in R10b ten loads of two ``BUFx5`` nets of placement saw 0.333 ns against
 the limit of 0.32 ns at SS, where the edge left the driver at 0.133 ns. Every load
-over 95% of the limit on a net whose driver is under half of it is buffered, at
-most 16 loads to a ``BUFx4f`` (``ECO_SLEW_FANOUT``), cut along the longer side of
-their box, with the other loads within 10 um (``ECO_SLEW_RADIUS_UM``). The ECO then
-repairs slew (5% inside the limit),
+over 93% of the limit (``ECO_SLEW_SHARE``) on a net whose driver is under half of it
+is buffered, at most 16 loads to a ``BUFx4f`` (``ECO_SLEW_FANOUT``), cut along the
+longer side of their box, with the other loads within 10 um (``ECO_SLEW_RADIUS_UM``).
+Where the driver's own edge is over half the limit, the driver carries the whole
+wire, and a buffer near the loads leaves that wire on it. In R19 an ``AND4x1``
+decoding four nets sat among the decoders that share its inputs, 30 to 45 um from its
+16 loads, and its loads read 389 ps on the routed wires. The ECO's repair put a
+buffer next to the loads and upsized the driver to ``AND4x2``, the strongest AND4,
+and two pins stayed at 356.5 ps. Such a net's loads beyond 10 um of the driver now go
+behind a ``BUFx12f`` placed beside the driver (``ECO_SLEW_DRIVER_BUFFER``), and a
+buffer so placed that is still slow after routing is upsized, not given another
+buffer. The ECO then repairs slew (10% inside the limit, ``ECO_REPAIR_SLEW_MARGIN``),
 capacitance and fanout (with the scan enable nets freed from their case analysis),
 repairs setup, which extracted wires can read a few ps worse than global routing
 did (+12.0 ps there and -1.6 ps extracted in R09), then repairs hold at SS and FF, and places the new and resized cells with every other
@@ -311,12 +333,12 @@ can be longer than the ones the repair saw. In R11 six of the 454 rerouted nets
 came back 38 to 123 um longer and left 94 pins over the slew limit at SS (worst
 0.459 ns). So after each detailed route ``flow/eco_route.tcl`` saves the database
 and extracts its wires, and ``flow/eco_slew.tcl`` reads them in a session of its
-own. If a pin is over the limit, with the scan enable nets counted, that session
+own. If a pin is over 93% of the limit, with the scan enable nets counted, that session
 buffers far loads and repairs design rules as the first round does, repairs only
 setup and hold misses (hold to no margin, so that the round touches few nets),
 places the changes and routes their nets globally, and the next detailed route
-follows. Before that repair it also upsizes the driver of each net still over the
-limit, to the weakest cell of the same function and threshold voltage with at
+follows. Before that repair it also upsizes the driver of each net still over that
+share, to the weakest cell of the same function and threshold voltage with at
 least twice the drive. ``repair_design`` judges a net by its own wire estimate, and
 a net that the router has detoured is far longer than that: on R11b's ECO database
 ``net18796`` (a ``BUFx2`` with six loads) had 67.8 um of half perimeter and 209.0 um

@@ -9,7 +9,8 @@ second round of the revised plan found SR-1 to SR-6. The clock network of releas
 was reviewed twice more: its plan section against the release 1.0 runs (DR-16 to
 DR-20), and the built plan in the back-end flow by a reviewer who worked its code on
 copies of the release 1.0 database (RV-1 to RV-5). PW-1 is the RTL change made after
-the freeze for quarter-load power. Every fault has a fix or a stated reason for none,
+the freeze for quarter-load power. SO-1 and SO-2 are the two misses of clean run R19,
+each traced to its cause. Every fault has a fix or a stated reason for none,
 and no requirement was eased. The last column names the bench run or physical run that
 covers each fault.
 
@@ -283,3 +284,35 @@ covers each fault.
        search after it. The reviewer's cycle-by-cycle cases (retirement, last batch,
        bin closing in flight, credits, memory test, reset) found no lost edge.
      - every bench run (assertions), mutants, power check
+   * - SO-1
+     - R19 read skew at the flops at FF of 40.5 ps against 40 ps in sign-off, while SS
+       (36.0 ps) and TT (37.7 ps) passed. The worst pair was
+       ``u_return.outstanding[12][17]_reg`` to ``u_resume.resume_data[467]_reg``.
+     - high
+     - The trim on the extracted wires judged SS alone. A flavor swap slows a branch
+       by a different amount at each corner, so FF went from 34.1 ps at global route
+       to 39.6 ps on the ECO's extraction. The trim now reads SS, TT and FF in one
+       session, with a 33 ps window below each corner's latest flop, and keeps a swap
+       only where no corner moves away from its window. On R19's extraction it ends at
+       33.0, 32.6 and 35.6 ps, and the pair above at 31.2 ps, with an intake entry
+       register now the earliest at FF. R20b's clock report read 35.4, 33.2 and
+       36.5 ps after the ECO.
+     - R20 trial, R21 clock report and sign-off
+   * - SO-2
+     - R19 left two pins of ``_043861_`` at 356.5 ps against 320 ps at SS. Its
+       ``AND4x1`` decodes four nets with the decoders around it at (170, 55) um, and
+       its 16 loads lie 30 to 45 um away. Repair at global route read 306 ps there, the
+       extracted wires 389 ps, and the ECO's repair added a buffer next to the loads,
+       which left the long wire on the driver. The ECO's slew rounds then skipped the
+       net, because its driver was slow and an ``AND4x2`` is the strongest AND4.
+     - high
+     - The estimate gives a wire about a fifth less capacitance than extraction (25.5
+       against 19.7 fF on this net). Across R19, routed pins read a median 1.19 and a
+       90th percentile 1.32 times their estimate at global route. Repair at global
+       route now works 20% inside the limit (``GR_SLEW_MARGIN``). In the ECO, the
+       loads beyond 10 um of a driver whose own edge is over half the limit go behind
+       a ``BUFx12f`` beside the driver, such a buffer that is still slow is upsized,
+       and the ECO's rounds run while a pin is over 93% of the limit. In R20a a
+       ``BUFx4f`` there was too weak and left one pin at 322.0 ps; in R20b no pin was
+       over and the slowest read 92.3% of the limit.
+     - R20 trial, R21 electrical check and worst-slew list

@@ -153,6 +153,15 @@ worst-slew:
 	    || { tail -n 20 $(BUILD)/checks/worst_slew.log; echo "worst-slew: FAIL"; exit 1; }
 	@grep -E '^worst_slew: ' $(BUILD)/checks/worst_slew.log
 
+# Show that the list fails without parasitics
+.PHONY: worst-slew-fault
+worst-slew-fault:
+	@if $(MAKE) --no-print-directory worst-slew SLEW_SPEF=$(BUILD)/checks/missing.spef >/dev/null 2>&1; then \
+	    echo "worst-slew-fault: the list passed without parasitics"; exit 1; \
+	else \
+	    echo "worst-slew-fault: the list failed without parasitics, as it must"; \
+	fi
+
 # Setup slack at the enable of every root gate at SS
 enable-slack:
 	@mkdir -p $(BUILD)/checks

@@ -224,3 +224,21 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,727 (52.7%)
      - :doc:`r19_release_tree_clean_run`
+   * - R20a
+     - trial of the skew and slew fixes on R19's tree, from global routing (``7acd5d0``): skew 34.8, 33.0 and 36.4 ps at SS, TT and FF; one pin at 322.0 ps against 320
+     - +5.0 (extracted, sign-off)
+     - 0
+     - +9.9
+     - 0
+     - 0 router markers
+     - n/a
+     - :doc:`r20_skew_and_slew_trials`
+   * - R20b
+     - trial from the ECO on R20a's routes (``c79383c``): skew 35.4, 33.2 and 36.5 ps, no pin over a limit, worst slew 92.3% of the limit, quarter-load ratio 37.3%
+     - +2.8 (extracted, sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers
+     - n/a
+     - :doc:`r20_skew_and_slew_trials`

@@ -18,45 +18,39 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off**. The project counts a design as signed off only
+The design is **not signed off** yet. The project counts a design as signed off only
 when one `make signoff` gives SIGNOFF PASS and every project check passes. Release 1.0
-(commit `c08fd9d`, run R16) is still the release. The fourth attempt at the clock
-network, run R19 at commit `328ae32`, meets skew at SS and TT, insertion and both
-power ratios, but it is no release, because two items miss:
+(commit `c08fd9d`, run R16) is still the release.
 
-- clock skew at the flops at FF, 40.5 ps against 40 ps;
-- slew on one data net at SS, two pins at 356.5 ps against 320 ps, which release 1.0
-  did not have, so sign-off gave SIGNOFF FAIL on its electrical group.
-
-Each stands in `signoff/pending` with its cause. R19 ran `make signoff SIGNOFF_JOBS=10
-SIGNOFF_ARGS=--record` in a fresh clone of `328ae32` with an empty build folder:
-
-```
-SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-signoff: failed: signoff clock-report
-```
+R19 (commit `328ae32`) missed two items: skew at the flops at FF (40.5 ps against
+40 ps) and two pins of one data net over the slew limit at SS (356.5 ps against
+320 ps). Both were traced to their cause and closed in trial R20b on R19's tree
+(design review SO-1 and SO-2), and `signoff/pending` is empty. The clean run of the
+fixes, R21 at commit `5a9796e`, is in progress; until it ends, the figures below are
+R20b's, from sign-off's `electrical`, `slack`, `clocks` and `power` groups and the
+project's clock report, power ratios and worst-slew list.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +9.3 ps at SS (`func`) | R19 `signoff` |
-| hold, every mode and corner | no negative slack | +2.4 ps at SS, +2.6 at TT, +1.2 at FF | R19 `signoff` |
-| slew and capacitance | within the Liberty limits | 2 pins of one net over the slew limit at SS (356.5 ps against 320 ps) | R19 `signoff`, open |
-| global routing overflow | none | 0 | R19 |
+| setup, every mode and corner | no negative slack | +2.8 ps at SS (`func`) | R20b `signoff --only slack` |
+| hold, every mode and corner | no negative slack | +14.0 ps at SS, +14.8 at TT, +10.0 at FF | R20b `signoff --only slack` |
+| slew and capacitance | within the Liberty limits | no pin over; the slowest at 92.3% of the slew limit at SS | R20b `signoff --only electrical`, `make worst-slew` |
+| clock skew at the flops | 40 ps | 35.4 ps SS, 33.2 TT, 36.5 FF (extracted wires) | R20b `make clock-report` |
+| clock insertion | 350 ps | 346.8 ps SS, 281.6 TT, 248.2 FF (extracted wires) | R20b `make clock-report` |
+| idle power | at most 15% of full load, standard cells | 9.5% (extracted wires, TT) | R20b `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R20b `make power-ratios` |
+| global routing overflow | none | 0 | R20a |
 | utilization | 52% | 52.7% routed (die 207.36 um square) | R19 `make targets` |
 | clock gating | at least 92% of flops | 99.8% (13,402 of 13,434) | R19 `make targets` |
 | SLVT share | at most 25% of cells | 10.5% | R19 `make targets` |
-| clock skew at the flops | 40 ps | 36.0 ps SS, 37.7 TT, 40.5 FF (extracted wires) | R19 `make clock-report`, open at FF |
-| clock insertion | 350 ps | 346.7 ps SS, 281.5 TT, 248.1 FF (extracted wires) | R19 `make clock-report` |
 | port registers against the mean clock arrival | within 62.5 ps | 26.7 ps | R19 `signoff` |
 | clock slew | at most 60 ps | 43.5 ps at TT | R19 `signoff` |
 | placed cells | about 82,000 | 81,782 standard cells without fillers, tree, hold and ECO buffers included | R19 `make targets` |
 | die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R19 |
 | scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R19 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 9.5% (extracted wires, TT) | R19 `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R19 `make power-ratios` |
 | static IR drop | at most 2.4% at full load | 1.807% (worst rail) | R19 `signoff` |
 | DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R19 `signoff` |
 
@@ -67,49 +61,47 @@ what it does not judge: the macros have typical timing views only and no layout 
 and LVS take them as their LEF pins), the kit has no antenna rules and no LVS deck,
 and power comes from activity without cell delays.
 
-The worst path of each mode and corner in sign-off (R19):
+The worst path of each mode and corner in sign-off (R20b):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +9.3 | `u_intake.head_material[9]_reg` to the enable of an inferred gate clone (`_131318__2/ENA`) | +2.4 | `intake_data[609]` to `u_intake.entry1[609]_reg` |
-| `func` | TT | +152.1 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +2.6 | the same |
-| `func` | FF | +225.7 | the same | +1.2 | the same |
-| `shift` | SS | +1,045.9 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +2.4 | `intake_data[609]` to `u_intake.entry1[609]_reg` |
-| `shift` | TT | +1,116.7 | the same | +2.6 | the same |
-| `shift` | FF | +1,156.1 | the same | +1.2 | the same |
+| `func` | SS | +2.8 | `u_intake.head_material[9]_reg` to the enable of an inferred gate clone (`_131318__2/ENA`) | +14.0 | `intake_data[606]` to `u_intake.entry1[606]_reg` |
+| `func` | TT | +140.5 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_1/ENA` | +14.8 | `u_binning.bin_closed_any_reg` to `u_intake.entry1[568]_reg` |
+| `func` | FF | +219.5 | the same | +10.0 | `u_intake.entry0[454]_reg` to a state bank macro |
+| `shift` | SS | +1,046.1 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +14.0 | as in `func` |
+| `shift` | TT | +1,116.8 | the same | +14.8 | as in `func` |
+| `shift` | FF | +1,156.2 | the same | +10.0 | as in `func` |
 
-### The clock network at commit `328ae32`
+### Skew at FF and slew, closed at their cause
 
-The back-end page, section "Clock network for release 1.1", describes the network and
-the design review table holds its findings (DR-16 to DR-20, RV-1 to RV-5 and PW-1).
-Against release 1.0 (R16) the changes are:
+- **Skew at FF.** The threshold-voltage trim on the extracted wires judged SS alone,
+  and a flavor swap moves a branch by a different amount at each corner. It now reads
+  SS, TT and FF in one session, each against a 33 ps window below its own latest
+  flop, and keeps a swap only where no corner moves away from its window. R19's worst
+  pair at FF (`u_return.outstanding[12][17]_reg` to `u_resume.resume_data[467]_reg`)
+  closed to 31 ps; the earliest flops at FF are now intake entry registers, which the
+  tree clocks early by design.
+- **Slew.** Estimates give a wire about a fifth less capacitance than extraction, so
+  a net that repair at global route left 4% inside the limit read 22% over it routed.
+  An `AND4x1` kept among the decoders that share its inputs drove net `_043861_` 30 to
+  45 um to its loads, and the ECO's slew rounds could neither upsize it further nor
+  buffer behind a slow driver. Repair at global route now works 20% inside the limit,
+  and the ECO puts the far loads of a slow driver behind a `BUFx12f` beside it and
+  runs its slew rounds while a pin is over 93% of the limit.
 
-- the dispatch unit's clock gate opens only in the cycles that change the unit, not
-  while batches wait for verdicts, an RTL change made after the freeze for power;
-- the `clk` pin sits at the top of the east row, level with the middle of the sinks;
-- the deepest branches skip a tree level, a root gate's one-step delay goes behind
-  the gate where its enable allows it, the first level uses `BUFx12f`, and a gate's
-  only buffer is kept beside it;
-- the port registers are balanced 10 ps early instead of 20 ps;
-- the ECO stage slows early branches by threshold voltage on the routed wires'
-  extraction before it notes the routed cells, and routes no clock net again.
+| figure | R16 (release 1.0) | R19 | R20b |
+|---|---|---|---|
+| skew, SS / TT / FF (ps) | 63.4 / 52.2 / 46.7 | 36.0 / 37.7 / 40.5 | 35.4 / 33.2 / 36.5 |
+| insertion, SS (ps) | 360.9 | 346.7 | 346.8 |
+| setup at SS, hold at FF (sign-off, ps) | +13.1, +4.9 | +9.3, +1.2 | +2.8, +10.0 |
+| worst slew at SS, share of the limit | under 100% | 111.4% | 92.3% |
+| ECO hold buffers | 148 | 218 | 416 |
+| quarter load, standard cells / with macros | 41.4% / 36.1% | 37.3% / 33.9% | 37.3% / 33.9% |
+| idle, standard cells | 11.7% | 9.5% | 9.5% |
 
-| figure | R16 (release 1.0) | R19 |
-|---|---|---|
-| skew, SS / TT / FF (ps) | 63.4 / 52.2 / 46.7 | 36.0 / 37.7 / 40.5 |
-| insertion, SS (ps) | 360.9 | 346.7 |
-| quarter load, standard cells | 41.4% | 37.3% |
-| idle, standard cells | 11.7% | 9.5% |
-| tree above the gates (mW) | 1.647 | 1.208 |
-| setup at SS, hold at FF (sign-off, ps) | +13.1, +4.9 | +9.3, +1.2 |
-| ECO hold buffers | 148 | 218 |
-| pins over the slew limit | 0 | 2 |
-
-The four attempts at skew and insertion, and the quarter-load ratio, are in the runs
-records: balancing on placement estimates (R10 to R16), balancing again on a trial
-global route (a study), balancing again on the global routes (R15, `CLOCK_TRIM=1`, off
-by default), and the release 1.1 network (R17 to R19). Only the last met insertion and
-the quarter-load ratio.
+The clock network of release 1.1 (R17 to R19) is described in the back-end page,
+section "Clock network for release 1.1", and its findings are in the design review
+table (DR-16 to DR-20, RV-1 to RV-5 and PW-1). The trials are in the runs record R20.
 
 ### Release 1.0
 
@@ -159,6 +151,7 @@ you want results to outlive it.
 | `make scan-shift` | flushes six patterns through all 17 scan chains of the final netlist |
 | `make power-ratios` | idle and quarter-load power against full load from the bench's runs on the final netlist; `NETLIST=`, `ODB=`, `SPEF=` and `POWER_ARGS=--global-route` judge an earlier database |
 | `make clock-power`, `gate-power` | after `power-ratios`, the power of the tree above the gates by cell kind and branch, and of everything below each root gate |
+| `make worst-slew` | the ten slowest edges at SS on sign-off's extraction, each with its share of the slew limit |
 | `make enable-slack` | setup slack at SS at the enable of every root clock gate |
 | `make clock-offsets` | each top-level clock branch's arrivals on the global routes against the routed wires' extraction |
 | `make bist-fault`, `bist-fault-netlist` | the bench's `bist` run, then the same run with a stuck bit planted in one macro, on the RTL or on the final netlist; passes only when BIST names that macro alone |
@@ -218,35 +211,21 @@ the figures that rest on estimates.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Clock skew at FF.** 40.5 ps against 40 ps in R19, with 36.0 ps at SS and 37.7 ps
-  at TT. The threshold-voltage trim on the extracted wires judges SS alone and closes
-  the flops there to a 34 ps window; the ECO's hold buffers and slew repairs then
-  left 36.0 ps at SS, and the fast corner spreads the same tree by 4.5 ps more.
-  Judging the trim at FF as well, or a window of about 32 ps, are the next steps;
-  neither has run. Four attempts have been made at skew and insertion:
-  1. balancing on placement estimates (R10 to R16), which routing spread to 63.4 ps
-     at SS;
-  2. balancing again on a trial global route inside the tree stage (a study), which
-     read 30 ps late and raised every branch too far;
-  3. balancing again on the global routes (R15, `CLOCK_TRIM=1`, off by default),
-     which left 49.6 ps at SS because the offset from global-route to extracted
-     arrivals differs by branch;
-  4. the release 1.1 network (R17 to R19), which meets SS, TT and insertion and misses
-     FF by 0.5 ps.
-- **Slew on one data net.** Two pins of net `_043861_` are at 356.5 ps at SS against
-  320 ps (R19). An `AND4x2` drives them over about 45 um. The ECO's slew rounds
-  upsize drivers and buffer far loads only where the driver's edge is fast, so this
-  net kept its slew after both rounds. A buffer beside the driver is the fix that
-  follows; it has not run.
-- **Release 1.1.** Not cut. Its aims were met except for the two items above, but the
-  slew miss is a figure that release 1.0 did not have, so release 1.0 stays the
-  release. The per-branch windows at global routing that the plan review asked for
-  (DR-20) were not built; the trim on the extracted wires was used instead, and the
-  offsets by branch are recorded for R18 and R19.
+- **Release 1.1.** Not cut yet. The clean run R21 of commit `5a9796e` decides it.
+- **Insertion at SS.** 346.8 ps in R20b, against 346.7 ps in R19 and a limit of 350
+  ps. The trim never moves the latest flop; the 0.1 ps comes from the routing of clock
+  nets beside the nets that repair at global route now buffers. Every cell on the path
+  to the latest flop is already SLVT.
+- **Setup at SS.** +2.8 ps in R20b, on the enable of root gate `_131318__2`, which was
+  also the worst path at global route in R19 (+0.8 ps). The trim slowed that gate and
+  gave it back its routed flavor.
+- **Hold buffers.** The ECO added 416 hold buffers in R20b, against 218 in R19 and 148
+  in R16. The trim judged at FF lifts more early flops, among them the intake entry
+  registers, whose paths from `intake_data` have ample setup slack. R19's tightest
+  hold (+1.2 ps at FF on those paths) is now +10.0 ps, on another path.
 - **Run time.** R19 took 2 h 35 min from a clean clone, of which the tree took 7
-  minutes, detailed routing 36 and the ECO 59 with two slew rounds. It shared the
-  machine with R18 for its first hour. `make signoff` runs the project's checks beside
-  sign-off.
+  minutes, detailed routing 36 and the ECO 59 with two slew rounds. In R20a detailed
+  routing took 30 minutes, and the ECO 55 to 59 minutes in R20a and R20b.
 - **ECO router stop.** Every ECO's first router start stops on the `SE` pin of one
   flop (`net15463` in R19, `net16232` in R16, DRT-1231), and the ECO recovers by
   destroying that net's wires and starting again, which costs a few minutes. Pin
@@ -265,10 +244,6 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   hold logic) differs from the design only with `scan_en` at 1, which opens the BIST
   unit's clock gate. Section "Test modes" of the same document holds `scan_en` at 0 in
   functional mode.
-- **Hold cells.** Hold repair uses the `HB` delay cells, which the platform keeps
-  from synthesis. R19 has 2,461 of them, the ECO's 218 included, against 148 from
-  R16's ECO: the trim lifts the port registers into its window, and their paths from
-  the ports then need more hold delay at FF.
 - **CI time.** A clean clone of commit `8c366a1` ran `.ci/run` with an empty HOME in
   about 9 minutes on an otherwise idle machine, 6 passed and 0 failed; one of
   `28a0fc9` took about 16 minutes on three pinned cores beside two routing runs.
@@ -276,9 +251,6 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   mW over its share, because one bin is always open. Changing its enable needs a new
   root gate and about 500 cells of age compares, and was left out; the quarter-load
   ratio passes without it.
-- **Measurement scripts.** `checks/gatesim/clock_power.tcl`, `gate_power.tcl` and
-  `power.tcl` each read the Liberty, the constraints and the parasitics with their
-  own copy of the same lines.
 - **Scan-shift check.** Each chain is traced in the netlist and held to its own
   simulated length, and two chains with swapped scan inputs fail
   (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
