@@ -10,7 +10,7 @@ with its state restored. It sustains one ray in and one ray out every two cycles
 
 <img src="doc/images/routed.png" alt="Routed layout" width="420">
 
-The picture shows the routed design of run R19: the four state banks in the north
+The picture shows the routed design of run R21: the four state banks in the north
 row as two mirrored pairs around their logic channels, the candidate banks in the
 south-west, the commit bank and link RAM in the centre and the lane map on the south
 edge. The pass-through bus pins are on the west and east edges at the height of the
@@ -18,59 +18,61 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **not signed off** yet. The project counts a design as signed off only
-when one `make signoff` gives SIGNOFF PASS and every project check passes. Release 1.0
-(commit `c08fd9d`, run R16) is still the release.
+The design is **signed off**. Run R21 ran `make signoff SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record` in a fresh clone of commit `5a9796e` with an empty build
+folder, in 2 h 21 min, and every project check passed, with `signoff/pending` empty:
 
-R19 (commit `328ae32`) missed two items: skew at the flops at FF (40.5 ps against
-40 ps) and two pins of one data net over the slew limit at SS (356.5 ps against
-320 ps). Both were traced to their cause and closed in trial R20b on R19's tree
-(design review SO-1 and SO-2), and `signoff/pending` is empty. The clean run of the
-fixes, R21 at commit `5a9796e`, is in progress; until it ends, the figures below are
-R20b's, from sign-off's `electrical`, `slack`, `clocks` and `power` groups and the
-project's clock report, power ratios and worst-slew list.
+```
+SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+signoff: sign-off and the project's checks passed
+```
+
+Release 1.1 is not cut yet: sign-off with its release bars (`signoff run --release`)
+on commit `5a9796e` has not finished. Release 1.0 (commit `c08fd9d`, run R16) stays
+the release until it passes. The two misses of R19, skew at FF and slew on one data
+net, are closed at their cause (design review SO-1 and SO-2).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +2.8 ps at SS (`func`) | R20b `signoff --only slack` |
-| hold, every mode and corner | no negative slack | +14.0 ps at SS, +14.8 at TT, +10.0 at FF | R20b `signoff --only slack` |
-| slew and capacitance | within the Liberty limits | no pin over; the slowest at 92.3% of the slew limit at SS | R20b `signoff --only electrical`, `make worst-slew` |
-| clock skew at the flops | 40 ps | 35.4 ps SS, 33.2 TT, 36.5 FF (extracted wires) | R20b `make clock-report` |
-| clock insertion | 350 ps | 346.8 ps SS, 281.6 TT, 248.2 FF (extracted wires) | R20b `make clock-report` |
-| idle power | at most 15% of full load, standard cells | 9.5% (extracted wires, TT) | R20b `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R20b `make power-ratios` |
-| global routing overflow | none | 0 | R20a |
-| utilization | 52% | 52.7% routed (die 207.36 um square) | R19 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,434) | R19 `make targets` |
-| SLVT share | at most 25% of cells | 10.5% | R19 `make targets` |
-| port registers against the mean clock arrival | within 62.5 ps | 26.7 ps | R19 `signoff` |
-| clock slew | at most 60 ps | 43.5 ps at TT | R19 `signoff` |
-| placed cells | about 82,000 | 81,782 standard cells without fillers, tree, hold and ECO buffers included | R19 `make targets` |
-| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R19 |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R19 `make scan-shift` |
-| static IR drop | at most 2.4% at full load | 1.807% (worst rail) | R19 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R19 `signoff` |
+| setup, every mode and corner | no negative slack | +7.1 ps at SS (`func`) | R21 `signoff` |
+| hold, every mode and corner | no negative slack | +1.0 ps at SS, +7.4 at TT, +5.6 at FF | R21 `signoff` |
+| slew and capacitance | within the Liberty limits | no pin over; the slowest at 92.4% of the slew limit at SS | R21 `signoff`, `make worst-slew` |
+| global routing overflow | none | 0 | R21 |
+| utilization | 52% | 52.8% routed (die 207.36 um square) | R21 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,402 of 13,434) | R21 `make targets` |
+| SLVT share | at most 25% of cells | 10.5% | R21 `make targets` |
+| clock skew at the flops | 40 ps | 34.6 ps SS, 32.1 TT, 33.6 FF (extracted wires) | R21 `make clock-report` |
+| clock insertion | 350 ps | 344.5 ps SS, 277.0 TT, 243.0 FF (extracted wires) | R21 `make clock-report` |
+| port registers against the mean clock arrival | within 62.5 ps | 24.8 ps | R21 `signoff` |
+| clock slew | at most 60 ps | 39.8 ps | R21 `signoff` |
+| placed cells | about 82,000 | 81,926 standard cells without fillers, tree, hold and ECO buffers included | R21 `make targets` |
+| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R21 |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R21 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 9.6% (extracted wires, TT) | R21 `make power-ratios` |
+| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R21 `make power-ratios` |
+| static IR drop | at most 2.4% at full load | 1.81% (worst rail) | R21 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R21 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
 of lines and branches, and mutants pass with the same four survivors as release 1.0
-(R19 `signoff`). Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's notes list
+(R21 `signoff`). Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's notes list
 what it does not judge: the macros have typical timing views only and no layout (DRC
 and LVS take them as their LEF pins), the kit has no antenna rules and no LVS deck,
 and power comes from activity without cell delays.
 
-The worst path of each mode and corner in sign-off (R20b):
+The worst path of each mode and corner in sign-off (R21):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +2.8 | `u_intake.head_material[9]_reg` to the enable of an inferred gate clone (`_131318__2/ENA`) | +14.0 | `intake_data[606]` to `u_intake.entry1[606]_reg` |
-| `func` | TT | +140.5 | `verdict_valid` to `u_return.u_entry0_gate.u_icg_1/ENA` | +14.8 | `u_binning.bin_closed_any_reg` to `u_intake.entry1[568]_reg` |
-| `func` | FF | +219.5 | the same | +10.0 | `u_intake.entry0[454]_reg` to a state bank macro |
-| `shift` | SS | +1,046.1 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +14.0 | as in `func` |
-| `shift` | TT | +1,116.8 | the same | +14.8 | as in `func` |
-| `shift` | FF | +1,156.2 | the same | +10.0 | as in `func` |
+| `func` | SS | +7.1 | `u_intake.head_material[9]_reg` to the enable of root gate `_131320_` | +1.0 | `intake_data[514]` to `u_intake.entry1[514]_reg` |
+| `func` | TT | +155.7 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +7.4 | `intake_data[609]` to `u_intake.entry0[609]_reg` |
+| `func` | FF | +227.3 | the same | +5.6 | the same |
+| `shift` | SS | +1,044.6 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +1.0 | as in `func` |
+| `shift` | TT | +1,115.8 | the same | +7.4 | as in `func` |
+| `shift` | FF | +1,155.5 | the same | +5.6 | as in `func` |
 
 ### Skew at FF and slew, closed at their cause
 
@@ -89,19 +91,21 @@ The worst path of each mode and corner in sign-off (R20b):
   and the ECO puts the far loads of a slow driver behind a `BUFx12f` beside it and
   runs its slew rounds while a pin is over 93% of the limit.
 
-| figure | R16 (release 1.0) | R19 | R20b |
-|---|---|---|---|
-| skew, SS / TT / FF (ps) | 63.4 / 52.2 / 46.7 | 36.0 / 37.7 / 40.5 | 35.4 / 33.2 / 36.5 |
-| insertion, SS (ps) | 360.9 | 346.7 | 346.8 |
-| setup at SS, hold at FF (sign-off, ps) | +13.1, +4.9 | +9.3, +1.2 | +2.8, +10.0 |
-| worst slew at SS, share of the limit | under 100% | 111.4% | 92.3% |
-| ECO hold buffers | 148 | 218 | 416 |
-| quarter load, standard cells / with macros | 41.4% / 36.1% | 37.3% / 33.9% | 37.3% / 33.9% |
-| idle, standard cells | 11.7% | 9.5% | 9.5% |
+| figure | R16 (release 1.0) | R19 | R20b (trial) | R21 |
+|---|---|---|---|---|
+| skew, SS / TT / FF (ps) | 63.4 / 52.2 / 46.7 | 36.0 / 37.7 / 40.5 | 35.4 / 33.2 / 36.5 | 34.6 / 32.1 / 33.6 |
+| insertion, SS (ps) | 360.9 | 346.7 | 346.8 | 344.5 |
+| setup at SS, hold at FF (sign-off, ps) | +13.1, +4.9 | +9.3, +1.2 | +2.8, +10.0 | +7.1, +5.6 |
+| worst hold, any corner (sign-off, ps) | +4.9 | +1.2 | +10.0 | +1.0 at SS |
+| worst slew at SS, share of the limit | under 100% | 111.4% | 92.3% | 92.4% |
+| ECO hold buffers | 148 | 218 | 416 | 219 |
+| quarter load, standard cells / with macros | 41.4% / 36.1% | 37.3% / 33.9% | 37.3% / 33.9% | 37.3% / 33.9% |
+| idle, standard cells | 11.7% | 9.5% | 9.5% | 9.6% |
 
 The clock network of release 1.1 (R17 to R19) is described in the back-end page,
 section "Clock network for release 1.1", and its findings are in the design review
-table (DR-16 to DR-20, RV-1 to RV-5 and PW-1). The trials are in the runs record R20.
+table (DR-16 to DR-20, RV-1 to RV-5 and PW-1). The trials are in the runs record R20
+and the clean run in R21.
 
 ### Release 1.0
 
@@ -211,23 +215,22 @@ the figures that rest on estimates.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Release 1.1.** Not cut yet. The clean run R21 of commit `5a9796e` decides it.
-- **Insertion at SS.** 346.8 ps in R20b, against 346.7 ps in R19 and a limit of 350
-  ps. The trim never moves the latest flop; the 0.1 ps comes from the routing of clock
-  nets beside the nets that repair at global route now buffers. Every cell on the path
-  to the latest flop is already SLVT.
-- **Setup at SS.** +2.8 ps in R20b, on the enable of root gate `_131318__2`, which was
-  also the worst path at global route in R19 (+0.8 ps). The trim slowed that gate and
-  gave it back its routed flavor.
-- **Hold buffers.** The ECO added 416 hold buffers in R20b, against 218 in R19 and 148
-  in R16. The trim judged at FF lifts more early flops, among them the intake entry
-  registers, whose paths from `intake_data` have ample setup slack. R19's tightest
-  hold (+1.2 ps at FF on those paths) is now +10.0 ps, on another path.
-- **Run time.** R19 took 2 h 35 min from a clean clone, of which the tree took 7
-  minutes, detailed routing 36 and the ECO 59 with two slew rounds. In R20a detailed
-  routing took 30 minutes, and the ECO 55 to 59 minutes in R20a and R20b.
+- **Hold at SS.** +0.98 ps in R21 on `intake_data[514]` into
+  `u_intake.entry1[514]_reg`; hold at FF is +5.6 ps. The ECO repairs hold with a 10 ps
+  margin at SS and FF loaded in one session and found no miss in its later rounds,
+  but the same path timed at SS alone on the ECO's last extraction reads -0.5 ps. The
+  input budget's reference register read with both corners loaded is the likely cause
+  and is not confirmed; the next step is to judge port paths' hold in a session of
+  one corner. No change was made for it.
+- **Setup at SS.** +7.1 ps in R21 (+2.8 ps in trial R20b), on root gate enables from
+  `u_intake.head_material[9]_reg`, which are also the worst paths at global route.
+- **Hold buffers.** The ECO added 219 hold buffers in R21, 416 in trial R20b and 218 in
+  R19. The trim lifts early port registers into its window (design review RV-4).
+- **Run time.** R21 took 2 h 21 min from a clean clone on 14 cores: the tree 6
+  minutes, global routing 5, detailed routing 32 and the ECO 45 with one slew round,
+  and sign-off about 37.
 - **ECO router stop.** Every ECO's first router start stops on the `SE` pin of one
-  flop (`net15463` in R19, `net16232` in R16, DRT-1231), and the ECO recovers by
+  flop (`net15463` in R19 and R21, `net16232` in R16, DRT-1231), and the ECO recovers by
   destroying that net's wires and starting again, which costs a few minutes. Pin
   access alone finds access points for every pin on the routed and the ECO databases.
   The stop comes from a routing worker that finds the pin through the net's existing
@@ -244,9 +247,9 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   hold logic) differs from the design only with `scan_en` at 1, which opens the BIST
   unit's clock gate. Section "Test modes" of the same document holds `scan_en` at 0 in
   functional mode.
-- **CI time.** A clean clone of commit `8c366a1` ran `.ci/run` with an empty HOME in
-  about 9 minutes on an otherwise idle machine, 6 passed and 0 failed; one of
-  `28a0fc9` took about 16 minutes on three pinned cores beside two routing runs.
+- **CI time.** A clean clone of commit `4eac148` ran `.ci/run` with an empty HOME in
+  about 35 minutes on one pinned core beside run R21, 6 passed and 0 failed; one of
+  `8c366a1` took about 9 minutes on an otherwise idle machine.
 - **Binning unit gate.** R17's split shows it open in every quarter-load cycle, 0.53
   mW over its share, because one bin is always open. Changing its enable needs a new
   root gate and about 500 cells of age compares, and was left out; the quarter-load
