@@ -132,12 +132,18 @@ referred to ``u_resume.tags[194][1]_reg`` (early arrival 292.9 ps), and ends at
 branch to RVT (``clkbuf_501`` and ``clkdelay_2560``), which lifts the port register
 into the window, as design review RV-4 expects, and the data path has no hold buffer.
 The ECO repairs hold with a 10 ps margin at SS and FF loaded in one session, and its
-later rounds, which repair to no margin, found no hold miss. On the ECO's own final
-extraction, timed at SS alone, the same path reads -0.5 ps. The two sessions
-therefore disagree on this port path by more than the margin. The likely cause is
-the input budget's reference register read with both corners loaded, which the
-closing notes of the sign-off command describe for latencies; it was not confirmed in
-this run.
+later rounds, which repair to no margin, found no hold miss. On the ECO's final
+extraction the path was timed both ways:
+
+.. code-block:: text
+
+   SS and FF loaded, reported at SS:   302.9 v input external delay      10.9 slack (MET)
+   SS alone:                           291.5 v input external delay      -0.5 slack (VIOLATED)
+
+With both corners loaded, the input budget's reference arrival at SS reads 11.4 ps
+later, so the ECO saw this port path 11 ps better than sign-off, which loads one
+corner at a time. Sign-off's own extraction gives +0.98 ps. The fix is to repair hold
+in one session a corner; it was not made in this run.
 
 Before and after
 ----------------
@@ -201,8 +207,9 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-- Hold at SS is +0.98 ps, under the 1 ps that the plan asked to investigate. Its
-  cause is traced only as far as the section above; no change was made for it.
+- Hold at SS is +0.98 ps, under 1 ps. Its cause is found (the ECO's hold repair
+  reads the input budgets' reference arrival with two corners loaded), but no change
+  was made for it in this run.
 - The trials judged their fixes on R19's tree; R21's global routing differs from
   R20a's (41.3 against 43.1 ps of skew before repair), so its trim slowed 514 cells
   against 886 and the ECO added 219 hold buffers against 416.

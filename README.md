@@ -216,12 +216,14 @@ Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
 - **Hold at SS.** +0.98 ps in R21 on `intake_data[514]` into
-  `u_intake.entry1[514]_reg`; hold at FF is +5.6 ps. The ECO repairs hold with a 10 ps
-  margin at SS and FF loaded in one session and found no miss in its later rounds,
-  but the same path timed at SS alone on the ECO's last extraction reads -0.5 ps. The
-  input budget's reference register read with both corners loaded is the likely cause
-  and is not confirmed; the next step is to judge port paths' hold in a session of
-  one corner. No change was made for it.
+  `u_intake.entry1[514]_reg`; hold at FF is +5.6 ps. The input's budget is referred
+  to the clock arrival at `u_resume.tags[194][1]_reg`. On the ECO's last extraction,
+  a session with SS and FF loaded, as the ECO's hold repair has them, puts that
+  external delay at 302.9 ps at SS and the slack at +10.9 ps, while a session of SS
+  alone puts it at 291.5 ps and the slack at -0.5 ps. The ECO's repair therefore saw
+  the port paths' hold at SS about 11 ps better than sign-off, which loads one corner
+  at a time. The fix, not yet made, is to repair hold in one session a corner. No
+  change was made for it in R21.
 - **Setup at SS.** +7.1 ps in R21 (+2.8 ps in trial R20b), on root gate enables from
   `u_intake.head_material[9]_reg`, which are also the worst paths at global route.
 - **Hold buffers.** The ECO added 219 hold buffers in R21, 416 in trial R20b and 218 in
