@@ -243,7 +243,7 @@ built. Area is the standard-cell, tap and macro area over the core.
      - n/a
      - :doc:`r20_skew_and_slew_trials`
    * - R21
-     - ``make signoff`` from a clean clone of ``5a9796e`` with an empty build folder, in 2 h 21 min: SIGNOFF PASS and every project check passed; skew 34.6, 32.1 and 33.6 ps at SS, TT and FF, insertion 344.5 ps, worst slew 92.4% of the limit, quarter-load ratio 37.3%
+     - ``make signoff`` from a clean clone of ``5a9796e`` with an empty build folder, in 2 h 21 min: SIGNOFF PASS and every project check passed, release bars passed (release 1.1); skew 34.6, 32.1 and 33.6 ps at SS, TT and FF, insertion 344.5 ps, worst slew 92.4% of the limit, quarter-load ratio 37.3%
      - +7.1 (extracted, sign-off)
      - 0
      - +5.6 (+1.0 at SS)

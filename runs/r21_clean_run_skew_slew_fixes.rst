@@ -53,6 +53,11 @@ Project checks and sign-off
    SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    signoff: sign-off and the project's checks passed
 
+Sign-off with the release bars then ran in the same clone and build folder, with its
+own output folder (``signoff run signoff/sutlej_hbu.toml --release``), and printed
+``SIGNOFF PASS sutlej_hbu: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. Commit ``5a9796e`` is release 1.1.
+
 Setup is +7.1 ps at SS, on the enable of root gate ``_131320_`` from
 ``u_intake.head_material[9]_reg``. Hold is +5.6 ps at FF and +1.0 ps (0.98 ps) at SS,
 both on paths from ``intake_data`` into the intake entry registers. IR drop is 1.81%,

@@ -27,10 +27,16 @@ SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, le
 signoff: sign-off and the project's checks passed
 ```
 
-Release 1.1 is not cut yet: sign-off with its release bars (`signoff run --release`)
-on commit `5a9796e` has not finished. Release 1.0 (commit `c08fd9d`, run R16) stays
-the release until it passes. The two misses of R19, skew at FF and slew on one data
-net, are closed at their cause (design review SO-1 and SO-2).
+**Release 1.1 is commit `5a9796e`.** Sign-off with its release bars, `signoff run
+signoff/sutlej_hbu.toml --release` in R21's clone and build folder, printed:
+
+```
+SIGNOFF PASS sutlej_hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The repository holds no tags. Release 1.1 closes the two misses of R19, skew at FF and
+slew on one data net, at their cause (design review SO-1 and SO-2). The commits after
+it change only records, documents and checks that are not stages of the flow.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -109,7 +115,7 @@ and the clean run in R21.
 
 ### Release 1.0
 
-Release 1.0 is commit `c08fd9d`. The repository holds no tags. Run R16 ran `make
+Release 1.0 was commit `c08fd9d`, replaced by release 1.1. The repository holds no tags. Run R16 ran `make
 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` from a clean clone of that commit with
 an empty build folder in 2 h 37 min and gave `SIGNOFF PASS sutlej_hbu: 28 passed`,
 with setup +13.1 ps at SS, hold +4.9 ps at FF and no slew, capacitance or fanout miss.
