@@ -9,6 +9,8 @@ module hbu_binning #(
 
   input  logic         lookup_valid,
   input  logic [15:0]  lookup_material,
+  input  logic         material_arrives,
+  input  logic [15:0]  arriving_material,
   output logic         lookup_hint,
   output logic         lookup_accept,
   input  logic         lookup_fire,
@@ -20,6 +22,7 @@ module hbu_binning #(
 
   input  logic         slots_full,
   input  logic [255:0] slot_ready,
+  input  logic         merge_busy,
   input  logic         batch_any_in_flight,
   input  logic [9:0]   age_limit,
 
@@ -55,7 +58,9 @@ module hbu_binning #(
   // Lookup
   logic [NUM_BINS-1:0] match;
   logic                match_any;
-  logic                match_any_q;
+  logic [15:0]         next_material;
+  logic [NUM_BINS-1:0] next_match;
+  logic                next_match_q;
   logic [7:0]          old_head;
   logic [5:0]          old_count;
   logic [5:0]          new_count;
@@ -187,7 +192,7 @@ module hbu_binning #(
 
   // Accept on a hit or a free bin
   assign lookup_accept = match_any | free_any_q;
-  assign lookup_hint = match_any_q | free_any_q;
+  assign lookup_hint = next_match_q | free_any_q;
   assign append = lookup_fire & match_any;
   assign allocate = lookup_fire & ~match_any;
 
@@ -227,7 +232,7 @@ module hbu_binning #(
   // Make room by closing the oldest open bin, only when nothing else will
   assign closed_any = |bin_closed;
   assign room_for_candidate = lookup_valid & ~match_any & ~free_any_q;
-  assign room_for_slots = slots_full & ~batch_any_in_flight & ~(|slot_ready);
+  assign room_for_slots = slots_full & ~batch_any_in_flight & ~(|slot_ready) & ~merge_busy;
   assign force_close = (room_for_candidate | room_for_slots) & ~closed_any
                      & oldest_valid_q & bin_open[oldest_bin_q];
 
@@ -262,19 +267,29 @@ module hbu_binning #(
   assign free_map = ~(bin_open | bin_closed);
   assign {free_found, free_next} = lowest_bin(free_map);
 
+  // Match the material that the head will hold in I1 against the bins that stay
+  // open, so that the hint of each I1 is exact. Only odd cycles load it, and no
+  // ray is taken then, so no bin opens and the head changes only by an arrival.
+  assign next_material = material_arrives ? arriving_material : lookup_material;
+
+  for (genvar b = 0; b < NUM_BINS; b++) begin : g_next
+    assign next_match[b] = bin_open[b] & ~close[b] & (bin_material[b] == next_material);
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       free_any_q <= 1'b1;
       alloc_bin_q <= '0;
-      match_any_q <= 1'b0;
-    end else begin
-      if (phase_odd) begin
-        free_any_q <= free_found;
-        alloc_bin_q <= free_next;
-      end
-      match_any_q <= match_any;
+      next_match_q <= 1'b0;
+    end else if (phase_odd) begin
+      free_any_q <= free_found;
+      alloc_bin_q <= free_next;
+      next_match_q <= |next_match;
     end
   end
+
+  // Check that the hint of every I1 equals the decision
+  assert property (@(posedge clk) disable iff (rst) !(lookup_valid && lookup_hint != lookup_accept));
 
   // Register the link word for I2
   always_ff @(posedge unit_clk) begin

@@ -13,6 +13,8 @@ module hbu_intake (
 
   output logic         lookup_valid,
   output logic [15:0]  lookup_material,
+  output logic         material_arrives,
+  output logic [15:0]  arriving_material,
   input  logic         lookup_hint,
   input  logic         lookup_accept,
   output logic         lookup_fire,
@@ -117,6 +119,10 @@ module hbu_intake (
       head_material <= intake_data[655:640];
     end
   end
+
+  // Tell binning which material the head holds in the next cycle, for the hint
+  assign material_arrives = (occupancy == 2'd0) & intake_valid;
+  assign arriving_material = intake_data[655:640];
 
   // Keep the skid control and the release capture on a leaf gate outside the unit
   // gate, so that no transfer or release is lost while the unit sleeps.
@@ -233,7 +239,8 @@ module hbu_intake (
     end
   end
 
-  assign slots_full = slots_held[8];
+  // Count a pending release as freed already, since the count drops one cycle late
+  assign slots_full = slots_held[8] & ~release_pending;
 
   // Check gating and slot use
   assert property (@(posedge clk) disable iff (rst) !(lookup_valid && !unit_enable));

@@ -25,7 +25,8 @@ module hbu_resume (
   input  logic [63:0]  commit_rdata,
 
   output logic         slot_release,
-  output logic [7:0]   slot_release_id
+  output logic [7:0]   slot_release_id,
+  output logic         merge_busy
 );
 
   // Tag table
@@ -245,6 +246,9 @@ module hbu_resume (
 
   assign slot_release = m2_valid;
   assign slot_release_id = m2_slot;
+
+  // A picked slot waits for resume from M0 until its release
+  assign merge_busy = m0_valid | m2_valid;
 
   // Output queue, head first
   assign pop = resume_valid & resume_ready;

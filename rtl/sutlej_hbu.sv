@@ -59,6 +59,8 @@ module sutlej_hbu #(
   // Intake and binning
   logic         lookup_valid;
   logic [15:0]  lookup_material;
+  logic         material_arrives;
+  logic [15:0]  arriving_material;
   logic         lookup_hint;
   logic         lookup_accept;
   logic         lookup_fire;
@@ -89,6 +91,7 @@ module sutlej_hbu #(
 
   // Slot release
   logic         slot_release;
+  logic         merge_busy;
   logic [7:0]   slot_release_id;
 
   // Closed bin offer
@@ -180,6 +183,8 @@ module sutlej_hbu #(
     .intake_data      (intake_data),
     .lookup_valid     (lookup_valid),
     .lookup_material  (lookup_material),
+    .material_arrives (material_arrives),
+    .arriving_material (arriving_material),
     .lookup_hint      (lookup_hint),
     .lookup_accept    (lookup_accept),
     .lookup_fire      (lookup_fire),
@@ -241,6 +246,8 @@ module sutlej_hbu #(
     .phase_odd           (phase_odd),
     .lookup_valid        (lookup_valid),
     .lookup_material     (lookup_material),
+    .material_arrives    (material_arrives),
+    .arriving_material   (arriving_material),
     .lookup_hint         (lookup_hint),
     .lookup_accept       (lookup_accept),
     .lookup_fire         (lookup_fire),
@@ -250,6 +257,7 @@ module sutlej_hbu #(
     .link_next           (link_next),
     .slots_full          (slots_full),
     .slot_ready          (slot_ready),
+    .merge_busy          (merge_busy),
     .batch_any_in_flight (batch_any_in_flight),
     .age_limit           (age_limit),
     .bin_take            (bin_take),
@@ -363,7 +371,8 @@ module sutlej_hbu #(
     .state_rdata     (state_rdata),
     .commit_rdata    (commit_rdata),
     .slot_release    (slot_release),
-    .slot_release_id (slot_release_id)
+    .slot_release_id (slot_release_id),
+    .merge_busy      (merge_busy)
   );
 
   // Registers and register port

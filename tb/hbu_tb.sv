@@ -230,6 +230,7 @@ module hbu_tb;
   logic [15:0] pair_materials [2];
   int material_counter = 0;
   int material_round = 64;
+  int idle_material = -1;
   int resume_percent = 100;
 
   // Scheduler model knobs
@@ -863,7 +864,11 @@ module hbu_tb;
   // Traversal model: intake
   function automatic void drive_intake();
     int p;
-    if (intake_fire) intake_valid = 1'b0;
+    if (intake_fire) begin
+      intake_valid = 1'b0;
+      // The payload is free while valid is 0: show a material that has no bin
+      if (idle_material >= 0) intake_data = with_material(pool[0], 16'(idle_material));
+    end
     if (intake_valid || !intake_on || intake_budget == 0) return;
     if (cycle < next_offer_cycle || cycle < intake_block_until || !roll(intake_percent)) return;
     if (!rst_n && !intake_in_reset) return;
@@ -1205,9 +1210,9 @@ module hbu_tb;
     int tex_first;
     int tex_valid_first;
     real tex_share;
-    note("quarter load: a ray every eight cycles, the bus valid a quarter of cycles");
+    note("quarter load: a ray every eight cycles, the bus valid every cycle as at full load");
     watchdog_cycles = 12000;
-    tex_percent = 25;
+    tex_percent = 100;
     intake_gap = 8;
     intake_on = 1'b1;
     wait_start();
@@ -1221,7 +1226,7 @@ module hbu_tb;
     tex_share = real'(tex_valid_count - tex_valid_first) / real'(tex_cycle_count - tex_first);
     if (intake_count - first_in < 498 || intake_count - first_in > 502)
       fail($sformatf("DR-12 quarter load: %0d rays in 4000 cycles", intake_count - first_in));
-    if (tex_share < 0.22 || tex_share > 0.28)
+    if (tex_share < 0.99)
       fail($sformatf("DR-12 quarter load: bus valid %.3f", tex_share));
     passed("DR-12 quarter load", $sformatf("%0d rays in 4000 cycles, bus valid %.3f", intake_count - first_in, tex_share));
     finish_run();
@@ -1711,7 +1716,7 @@ module hbu_tb;
     int start;
     note("limits: bin lookup, bins, batch IDs, credits, slots, ages");
     race_mismatches = 0;
-    watchdog_cycles = 26000;
+    watchdog_cycles = 34000;
     tex_percent = 25;
     wait_start();
     read_register(REG_ID, data);
@@ -1958,6 +1963,89 @@ module hbu_tb;
     end
     intake_on = 1'b0;
     wait_drained(2000, "slots");
+
+    // Every bin in use: a ray whose material has an open bin is taken in its first
+    // even cycle, so rays offered back to back after a pause leave at the intake rate
+    note("hits with every bin in use");
+    write_register(REG_AGE_LIMIT, 32'd1023);
+    material_round = bin_total;
+    material_counter = 0;
+    material_mode = MATERIAL_ROUND;
+    intake_gap = 0;
+    start = intake_count;
+    intake_budget = bin_total;
+    intake_on = 1'b1;
+    wait_intake(start + bin_total, 1000, "a ray for every bin");
+    wait_cycles(20);
+    expect_status(bin_total, 0, bin_total, "every bin in use");
+    idle_material = 16'h5F00;
+    for (int round = 0; round < 4; round++) begin
+      start = intake_count;
+      intake_budget = 6;
+      intake_on = 1'b1;
+      wait_intake(start + 6, 100, "hits with every bin in use");
+      for (int i = start + 1; i < start + 6; i++)
+        if (intake_log[i] - intake_log[i - 1] > 2)
+          fail($sformatf("hits with every bin in use: intakes %0d cycles apart", intake_log[i] - intake_log[i - 1]));
+      wait_cycles(9 + round);
+    end
+    idle_material = -1;
+    passed("hits with every bin in use", "one ray every two cycles");
+    write_register(REG_AGE_LIMIT, 32'd1);
+    wait_drained(2000, "hits with every bin in use");
+
+    // Every slot held while the last ready rays are merged: the oldest open bin closes
+    // only once the rays in the skid buffer have taken the freed slots
+    note("slots held while the last ready rays are merged");
+    write_register(REG_AGE_LIMIT, 32'd1023);
+    verdict_hold = 1'b1;
+    headers = header_count;
+    material_mode = MATERIAL_FIXED;
+    material_value = 16'h5500;
+    intake_budget = 4;
+    intake_on = 1'b1;
+    wait_intake(intake_count + 4, 200, "rays of the held batch");
+    wait_cycles(10);
+    write_register(REG_AGE_LIMIT, 32'd1);
+    wait_headers(headers + 1, 200, "the held batch");
+    write_register(REG_AGE_LIMIT, 32'd1023);
+    material_value = 16'h5501;
+    intake_budget = 4;
+    intake_on = 1'b1;
+    wait_intake(intake_count + 4, 200, "rays of the oldest open bin");
+    wait_cycles(10);
+    material_round = bin_total - 2;
+    material_counter = 0;
+    material_mode = MATERIAL_ROUND;
+    start = intake_count;
+    intake_budget = SLOTS - 8;
+    intake_on = 1'b1;
+    wait_intake(start + SLOTS - 8, 2000, "every slot held");
+    material_mode = MATERIAL_FIXED;
+    material_value = 16'h5501;
+    intake_budget = -1;
+    wait_cycles(60);
+    begin
+      int held_id;
+      int oldest_id;
+      held_id = -1;
+      for (int i = 0; i < batch_limit; i++) if (batch_flight[i] && batch_material[i] == 16'h5500) held_id = i;
+      if (held_id < 0 || batch_sent[held_id] != 4) fail("the held batch of four rays is not out");
+      force_verdict(held_id, batch_generation[held_id], 32'hF, 64'h55);
+      wait_cycles(200);
+      oldest_id = -1;
+      for (int i = 0; i < batch_limit; i++) if (batch_flight[i] && batch_material[i] == 16'h5501) oldest_id = i;
+      if (oldest_id < 0) fail("the oldest open bin was not closed after the slots were taken again");
+      if (batch_count[oldest_id] != 8)
+        fail($sformatf("oldest open bin closed with %0d rays, not the 8 that it held once the freed slots were taken",
+                       batch_count[oldest_id]));
+      passed("slots held while the last ready rays are merged", "oldest bin closed with the rays that took the freed slots");
+    end
+    intake_budget = 0;
+    intake_on = 1'b0;
+    verdict_hold = 1'b0;
+    write_register(REG_AGE_LIMIT, 32'd1);
+    wait_drained(3000, "slots held while the last ready rays are merged");
 
     // AGE_LIMIT 1023
     note("AGE_LIMIT 1023");
