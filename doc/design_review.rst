@@ -175,9 +175,10 @@ covers each fault.
        cycle, below the 0.5 of the intake, and the batches stay at one lane.
      - high
      - With every slot held, a bin closes only if no closed bin waits, no batch is in
-       flight and no slot waits for resume. With every bin in use, one closes only if no
-       closed bin waits.
-     - limits (slots used up, then recovery of throughput and batch size)
+       flight and no slot is ready for resume or in resume merge. With every bin in
+       use, one closes only if no closed bin waits.
+     - limits (slots used up, then recovery of throughput and batch size, slots held
+       while the last ready rays are merged)
    * - SR-5
      - The scheduler, leaving the shared reset, can return its first credits before the
        unit's own synchronized reset is released, and they are lost.

@@ -203,11 +203,16 @@ Sustained rates
 
 The unit takes at most one ray every two cycles on intake and gives at most one ray
 every two cycles on resume, because spill and restore share the state banks. The
-intake and verdict ports each have a two-entry skid buffer, so with every slot held
-the unit still takes up to two more rays before ``intake_ready`` falls. With
-intake offered in every cycle, shaders that answer and ``resume_ready`` held at 1, the
-mean interval between intake transfers and between resume transfers is two cycles
-(2500 ps at 800 MHz).
+intake and verdict ports each have a two-entry skid buffer. ``intake_ready`` is 0
+while the intake skid buffer is full, and ``verdict_ready`` is 0 while the verdict
+skid buffer is full, so with every slot held the unit still takes up to two more rays
+before ``intake_ready`` falls.
+
+With intake offered in every cycle, shaders that answer and ``resume_ready`` held at 1,
+the mean interval between intake transfers is two cycles (2500 ps at 800 MHz). Resume
+merge looks for a ready ray once every two cycles. Resumes leave one every two cycles
+while a ray is ready for resume. A merge cycle that finds none, because no verdict has
+come back, adds two cycles to the interval in which it falls.
 
 From a verdict transfer to the first ``resume_valid`` of one of its rays takes at
 most 10 cycles when nothing else is in the unit. The verdict transfer is cycle 0.
@@ -388,9 +393,10 @@ sticky bit in ``ERROR``.
    * - reserved verdict code on an outstanding lane
      - lane retired and resumed as ignore
      - ``VERDICT_CODE``
-   * - empty lane mask
-     - nothing
-     - none
+
+A verdict for a batch ID that is not in flight sets ``VERDICT_NOT_IN_FLIGHT`` alone,
+whatever its generation. An empty lane mask is ignored, whatever its batch ID and
+generation.
 
 Register port
 -------------
@@ -401,8 +407,12 @@ edge at which ``reg_ack`` is seen at 1. ``reg_ack`` is 1 for exactly one ``reg_c
 cycle. For a read, ``reg_rdata`` is valid in that cycle and is held until the next
 ``reg_ack``. ``reg_req`` must be 0 in the cycle after ``reg_ack`` is seen, so a new
 request can start two cycles after the acknowledge. A request takes about three
-``reg_clk`` cycles and four ``clk`` cycles. A request that starts while the core is in
-reset waits, unacknowledged, until the core is out of reset, and is done then.
+``reg_clk`` cycles. It acts in the core at the fourth rising edge of ``clk`` after the
+``reg_clk`` edge at which it starts, or the fifth when the synchronizer is slow. A
+request that starts while the port is still leaving its reset counts from the
+``reg_clk`` edge at which the port is out of it. A request that starts while the core
+is in reset waits, unacknowledged, and acts at the fourth rising edge of ``clk`` after
+``rst_n`` rises.
 
 Registers
 ~~~~~~~~~
@@ -434,7 +444,10 @@ nothing. Both set ``REG_ADDRESS`` in ``ERROR``.
      - RO
      - 0
      - 8:0 slots held (0 to 256), 22:16 batch IDs in flight (0 to 64), 30:24 bins in
-       use, open or closed (0 to 96), others zero
+       use, open or closed (0 to 96), others zero. The counts follow the unit's
+       tables. A slot freed by resume merge is still counted in the cycle after it is
+       freed, and a batch ID until the verdict that frees it has passed R3 of return
+       matching.
    * - 0x0C
      - ``ERROR``
      - RW1C
@@ -488,18 +501,20 @@ A write to ``AGE_LIMIT`` applies to every open bin from the next cycle.
 Bins and ageing
 ~~~~~~~~~~~~~~~
 
-A candidate joins the open bin of its material, or opens a free bin. A bin closes when
-it holds 32 candidates, when its age reaches ``AGE_LIMIT`` (age counts ``clk`` cycles
-from the candidate that opened it), or when the unit must make room. The oldest open
-bin closes in either of these cases:
+A candidate joins the open bin of its material, or opens a free bin, in the cycle in
+which it leaves the intake skid buffer for a slot (I1 in *Sutlej-HBU specification*).
+A bin closes when it holds 32 candidates, when its age reaches ``AGE_LIMIT``, or when
+the unit must make room. A bin opened in I1 of cycle c closes at the end of cycle
+c + ``AGE_LIMIT``, or c + 1 for ``AGE_LIMIT`` 0. A candidate in I1 of that cycle still
+joins it. The oldest open bin closes in either of these cases:
 
-- a candidate finds no open bin of its material and no free bin, and no closed bin is
-  waiting for dispatch
-- every slot is held, no closed bin is waiting, no batch is in flight and no slot
-  waits for resume
+- a candidate finds no open bin of its material and no free bin while a slot is free,
+  and no closed bin is waiting for dispatch
+- every slot is held, no closed bin is waiting, no batch is in flight and no slot is
+  ready for resume or in resume merge
 
-With ``AGE_LIMIT`` at 0 every bin closes in the cycle after it opens. A closed bin is
-sent as one batch, and is free again once its header has been sent.
+A closed bin is sent as one batch. It is free again, and leaves the count of bins in use,
+when dispatch takes it, two cycles before its header is on the port.
 
 Memory test
 ~~~~~~~~~~~
@@ -507,11 +522,14 @@ Memory test
 Writing 1 to bit 0 of ``BIST`` starts March C- on all nine macros. The unit first stops
 moving rays out of the intake skid buffer. One cycle later it starts the test if no
 ray is between the skid buffer and a slot, no slot is held and no batch ID is in
-flight. Otherwise it sets ``BIST_REFUSED`` and goes on as before. While the test runs,
-``intake_ready`` and ``verdict_ready`` are 0, no beat is sent and credits are still
-counted. A ray already taken into the skid buffer stays there and goes on after the
-test. The test takes about 2,600 ``clk`` cycles. Its result stays in ``BIST`` until the
-next start or reset.
+flight. Otherwise it sets ``BIST_REFUSED`` and goes on. A refused start holds
+``intake_ready`` and ``verdict_ready`` at 0 for one cycle, the cycle after the check.
+
+While the test runs, ``intake_ready`` and ``verdict_ready`` are 0, no beat is sent and
+credits are still counted. A start written while the test runs is ignored. A ray
+already taken into the skid buffer stays there. It can move on in the last cycle of
+the test, one cycle before ``intake_ready`` and ``verdict_ready`` rise. The test takes
+about 2,600 ``clk`` cycles. Its result stays in ``BIST`` until the next start or reset.
 
 Bits 24:16 of ``BIST`` mark the failing macros.
 
@@ -602,8 +620,8 @@ Where requests meet
        for another
    * - lane map
      - a batch's lane row written by dispatch and a verdict reading a row
-     - the write goes first and the verdict waits one cycle. Until the write is done
-       the verdict reads the row from the register that holds it
+     - a verdict for the batch whose row is being written takes the row from the
+       register and does not wait. A verdict for another batch waits one cycle
    * - ready slots
      - several slots ready to resume
      - the order of resumes is free

@@ -333,7 +333,8 @@ Without the rule that closes the oldest open bin when every slot is held
 configuration reaches a deadlock after 178 states. Both slots sit in two open bins of
 one candidate each, the ray in the skid can never be taken, and no event is possible.
 With the rule as the interface specification states it (every slot held, no closed bin
-waiting, no batch in flight and no slot waiting for resume) the drain property holds.
+waiting, no batch in flight and no slot ready for resume or in resume merge) the drain
+property holds. In the model, resume merge and the slot's release are one event.
 The model checks deadlock only. It does not measure how often batches leave with fewer
 lanes than a bin can hold. The conditions keep the rule from firing while slots are
 still coming back through dispatch, return and resume, so batches shrink only when
@@ -398,7 +399,9 @@ Decisions the RTL must follow
 #. Every lane of a verdict is judged against the state at the transfer. The skid entry
    records whether the batch ID was in flight with the verdict's generation, and for
    the batch being sent, how many lanes had left. A lane is retired at R3 only if it
-   was sent at the transfer and is outstanding at R3. ``VERDICT_NOT_IN_FLIGHT``,
+   was sent at the transfer and is outstanding at R3. A verdict taken after the
+   verdict that retires the batch's last lane finds the ID out of flight, also while
+   that verdict is still in R0 to R3. ``VERDICT_NOT_IN_FLIGHT``,
    ``VERDICT_GENERATION`` and ``VERDICT_LANE`` follow the same judgement.
 #. R3 reads the outstanding flops as they are in its own cycle, so it sees the
    update of the verdict ahead of it.
@@ -412,8 +415,9 @@ Decisions the RTL must follow
    the walk reads on an even cycle after the closed bin is registered.
 #. A bin closes when full, at its age limit, when a candidate misses with no free bin
    and no closed bin waiting, or when every slot is held with no closed bin waiting,
-   no batch in flight and no slot waiting for resume. The last two close the oldest
-   open bin. A closed bin is free again at its header.
+   no batch in flight and no slot ready for resume or in resume merge. The last two
+   close the oldest open bin. A closed bin is free again when dispatch takes it, two
+   cycles before its header is on the port.
 #. A memory test start stops the intake skid at once. One cycle later the test starts
    only if no ray is in I1 or I2, no slot is held and no batch ID is in flight, and is
    refused with ``BIST_REFUSED`` otherwise.
@@ -464,7 +468,8 @@ Each counterexample is a directed case for the testbench.
      - ``VERDICT_NOT_IN_FLIGHT`` is set and no lane of the new batch is retired by
        that verdict.
    * - back-to-back duplicate
-     - Answer one lane in two successive cycles.
+     - Answer one lane of a batch that has another lane outstanding, in two
+       successive cycles.
      - One resume, and ``VERDICT_LANE`` for the second verdict.
    * - old generation
      - After an ID has been freed and taken again, send a verdict with its old

@@ -120,8 +120,10 @@ full table the intake would wait until bin 0 aged out. The conditions on the rul
 held slots matter as much. If a bin closed each time the slots ran out, every batch would
 hold one lane. One batch ID then carries one ray for a round trip of about 134 cycles,
 and 64 IDs carry 0.48 rays a cycle, which is below the intake rate, so the unit would
-never leave that state. While a batch is in flight or a slot waits for resume, slots
-will be freed without closing a bin.
+never leave that state. While a batch is in flight, or a slot is ready for resume or in
+resume merge, slots will be freed without closing a bin. The count of held slots drops
+one cycle after M2 frees a slot, so the rule counts a pending release as a free slot.
+The rays in the skid buffer therefore take the freed slots before the rule can fire.
 
 Ages are stamps from one free-running counter, written when a bin opens, so no entry
 needs a counter of its own and the table's data is written only on lookups. A bin's age
@@ -151,16 +153,16 @@ taken in an even cycle 0, with slots s0 (the head), s1 and s2.
      - read ``link[s0]``
      -
      -
-     - bin and batch ID taken, header loaded
+     - bin and batch ID taken
    * - 1
      -
      - read s0
-     - header
-     - s1 arrives
+     -
+     - header loaded, s1 arrives
    * - 2
      - read ``link[s1]``
      -
-     -
+     - header
      - lane 0 loaded
    * - 3
      -
@@ -193,17 +195,18 @@ taken in an even cycle 0, with slots s0 (the head), s1 and s2.
      -
      - lane row written to the lane map
 
-A 32-lane batch occupies the port from cycle 1 to cycle 65 and writes its row in cycle
+A 32-lane batch occupies the port from cycle 2 to cycle 65 and writes its row in cycle
 66. The header of the next batch can follow the last lane directly, so dispatch keeps up
 one lane every two cycles even with one-lane batches.
 
-Every beat uses one credit, taken when the beat is loaded. Without a credit the walk
-stops and goes on at the next cycle of the right phase. The unit holds no credits after
-a core reset. The credit counter is 8 bits and saturates at 255. ``dispatch_credit``
-arrives 650 ps into the cycle, so it is registered first and counted in the next
-cycle. The counter sits outside the unit gate of dispatch, on a leaf gate enabled by
-the registered credit or a beat, so credits returned while dispatch sleeps are
-counted.
+Every beat uses one credit. A beat takes its credit two cycles before it is on the
+port. Without a credit the walk stops and goes on at the next cycle of the right phase.
+The unit holds no credits after a core reset. The credit counter is 8 bits and
+saturates at 255. ``dispatch_credit`` arrives 650 ps into the cycle, so it is
+registered first. A credit returned in cycle p is counted from cycle p + 2, and its
+beat can be on the port in cycle p + 4 at the earliest. The counter sits outside the
+unit gate of dispatch, on a leaf gate enabled by the registered credit or a beat, so
+credits returned while dispatch sleeps are counted.
 
 As each lane beat leaves, the lane's outstanding bit is set and the lane's slot is
 placed in the row register at the lane's position. The last beat sets the batch's
@@ -227,7 +230,9 @@ the slot table, in which every slot has a ready bit and a 2-bit verdict.
      - the verdict transfer writes the raw verdict into the two-entry skid buffer. In
        the next cycle the batch's in-flight bit, generation, all-sent bit and lanes sent
        are recorded with it, read from a copy of the batch state that lags by one cycle
-       and so holds the state at the transfer
+       and so holds the state at the transfer. A verdict taken after the verdict that
+       retires the batch's last lane finds the ID out of flight, also while that
+       verdict is still in R0 to R3
    * - R1
      - the batch ID of the buffer's head selects its lane row, from the row register
        while that register holds the batch's row, otherwise by a lane map read. A read
@@ -1004,8 +1009,8 @@ Three workloads give the throughput figures and the activity for power.
        returned 64 to 192 cycles after dispatch in random batch order, ``resume_ready``
        high, the pass-through bus valid every cycle with random data, ``AGE_LIMIT`` 256
    * - quarter load
-     - intake at one ray in eight cycles and the bus valid in a quarter of the cycles,
-       otherwise as full load
+     - intake at one ray in eight cycles, the bus as at full load (valid in every
+       cycle), and the rest as full load
    * - idle
      - no rays held and the bus idle
 
@@ -1025,7 +1030,9 @@ The bench prints these figures.
      - 2500 ps
    * - ``FIGURE resume_interval_ps N``
      - workload
-     - mean interval between resume transfers, measured the same way
+     - mean interval between resume transfers over as many consecutive transfers. It
+       reads 2500 ps only when every merge cycle in that window finds a ray ready, as
+       under Sustained rates in *Sutlej-HBU interface*
      - 2500 ps
    * - ``FIGURE return_to_resume_cycles N``
      - latency

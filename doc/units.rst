@@ -218,13 +218,19 @@ Signals between units
        stage-valid flop masked by ``bist_hold`` and ``bist_active`` and opens the bin
        table gates. ``lookup_material`` comes from the skid head. ``lookup_valid`` is 1
        whenever ``lookup_fire`` is 1
+   * - ``material_arrives``, ``arriving_material[15:0]``
+     - intake
+     - binning
+     - a ray is offered to the empty skid buffer in this cycle (``intake_valid`` with
+       no entry held), and its material
    * - ``lookup_hint``
      - binning
      - intake
-     - 1 when the skid head hit an open bin in the cycle before or a free bin is
-       waiting, both taken from flops. The banks are written only when it is 1, so
-       the bin compare never reaches a macro clock gate. A write without
-       ``lookup_fire`` lands in a free slot
+     - 1 when the material that the skid head holds in I1 matches a bin that stays
+       open into I1, or a free bin is waiting, both registered in the odd cycle before
+       I1. It equals ``lookup_accept`` in every I1, which an assertion checks. The
+       banks are written only when it is 1, so the bin compare never reaches a macro
+       clock gate
    * - ``lookup_accept``
      - binning
      - intake
@@ -242,7 +248,9 @@ Signals between units
    * - ``slots_full``
      - intake
      - binning
-     - every slot is held (bit 8 of ``slots_held``)
+     - every slot is held and no release waits to be counted (bit 8 of
+       ``slots_held``, masked by the pending release in the cycle after
+       ``slot_release``)
    * - ``pipe_busy``
      - intake
      - BIST
@@ -255,6 +263,11 @@ Signals between units
      - resume
      - intake
      - the slot is free again (M2)
+   * - ``merge_busy``
+     - resume
+     - binning
+     - a slot picked in M0 is in resume merge, from the cycle after the pick until
+       its release in M2
    * - ``bin_take``, ``bin_closed_any``, ``bin_take_head[7:0]``,
        ``bin_take_count[5:0]``, ``bin_take_material[15:0]``
      - dispatch, binning
