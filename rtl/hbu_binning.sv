@@ -10,7 +10,6 @@ module hbu_binning #(
   input  logic         lookup_valid,
   input  logic [15:0]  lookup_material,
   input  logic         material_arrives,
-  input  logic [15:0]  arriving_material,
   output logic         lookup_hint,
   output logic         lookup_accept,
   input  logic         lookup_fire,
@@ -58,9 +57,8 @@ module hbu_binning #(
   // Lookup
   logic [NUM_BINS-1:0] match;
   logic                match_any;
-  logic [15:0]         next_material;
-  logic [NUM_BINS-1:0] next_match;
-  logic                next_match_q;
+  logic                match_any_q;
+  logic                arrived_q;
   logic [7:0]          old_head;
   logic [5:0]          old_count;
   logic [5:0]          new_count;
@@ -192,7 +190,9 @@ module hbu_binning #(
 
   // Accept on a hit or a free bin
   assign lookup_accept = match_any | free_any_q;
-  assign lookup_hint = next_match_q | free_any_q;
+  // The match of the cycle before describes the head only if no material arrived
+  // then, so an arrival sets the hint and the decision is left to lookup_accept.
+  assign lookup_hint = match_any_q | free_any_q | arrived_q;
   assign append = lookup_fire & match_any;
   assign allocate = lookup_fire & ~match_any;
 
@@ -267,29 +267,21 @@ module hbu_binning #(
   assign free_map = ~(bin_open | bin_closed);
   assign {free_found, free_next} = lowest_bin(free_map);
 
-  // Match the material that the head will hold in I1 against the bins that stay
-  // open, so that the hint of each I1 is exact. Only odd cycles load it, and no
-  // ray is taken then, so no bin opens and the head changes only by an arrival.
-  assign next_material = material_arrives ? arriving_material : lookup_material;
-
-  for (genvar b = 0; b < NUM_BINS; b++) begin : g_next
-    assign next_match[b] = bin_open[b] & ~close[b] & (bin_material[b] == next_material);
-  end
-
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       free_any_q <= 1'b1;
       alloc_bin_q <= '0;
-      next_match_q <= 1'b0;
-    end else if (phase_odd) begin
-      free_any_q <= free_found;
-      alloc_bin_q <= free_next;
-      next_match_q <= |next_match;
+      match_any_q <= 1'b0;
+      arrived_q <= 1'b0;
+    end else begin
+      if (phase_odd) begin
+        free_any_q <= free_found;
+        alloc_bin_q <= free_next;
+      end
+      match_any_q <= match_any;
+      arrived_q <= material_arrives;
     end
   end
-
-  // Check that the hint of every I1 equals the decision
-  assert property (@(posedge clk) disable iff (rst) !(lookup_valid && lookup_hint != lookup_accept));
 
   // Register the link word for I2
   always_ff @(posedge unit_clk) begin
@@ -437,7 +429,8 @@ module hbu_binning #(
     end
   end
 
-  // Check the table
+  // Check the table, and that the hint covers every candidate that is accepted
+  assert property (@(posedge clk) disable iff (rst) !(lookup_valid && lookup_accept && !lookup_hint));
   assert property (@(posedge clk) disable iff (rst) !(lookup_fire && !lookup_accept));
   assert property (@(posedge clk) disable iff (rst) !(allocate && !free_map[alloc_bin_q]));
   assert property (@(posedge clk) disable iff (rst) !(bin_take && !bin_closed[offer_bin]));

@@ -14,7 +14,6 @@ module hbu_intake (
   output logic         lookup_valid,
   output logic [15:0]  lookup_material,
   output logic         material_arrives,
-  output logic [15:0]  arriving_material,
   input  logic         lookup_hint,
   input  logic         lookup_accept,
   output logic         lookup_fire,
@@ -120,9 +119,8 @@ module hbu_intake (
     end
   end
 
-  // Tell binning which material the head holds in the next cycle, for the hint
+  // Tell binning that the head's material is replaced at the end of this cycle
   assign material_arrives = (occupancy == 2'd0) & intake_valid;
-  assign arriving_material = intake_data[655:640];
 
   // Keep the skid control and the release capture on a leaf gate outside the unit
   // gate, so that no transfer or release is lost while the unit sleeps.

@@ -60,7 +60,6 @@ module sutlej_hbu #(
   logic         lookup_valid;
   logic [15:0]  lookup_material;
   logic         material_arrives;
-  logic [15:0]  arriving_material;
   logic         lookup_hint;
   logic         lookup_accept;
   logic         lookup_fire;
@@ -184,7 +183,6 @@ module sutlej_hbu #(
     .lookup_valid     (lookup_valid),
     .lookup_material  (lookup_material),
     .material_arrives (material_arrives),
-    .arriving_material (arriving_material),
     .lookup_hint      (lookup_hint),
     .lookup_accept    (lookup_accept),
     .lookup_fire      (lookup_fire),
@@ -247,7 +245,6 @@ module sutlej_hbu #(
     .lookup_valid        (lookup_valid),
     .lookup_material     (lookup_material),
     .material_arrives    (material_arrives),
-    .arriving_material   (arriving_material),
     .lookup_hint         (lookup_hint),
     .lookup_accept       (lookup_accept),
     .lookup_fire         (lookup_fire),
