@@ -218,19 +218,20 @@ Signals between units
        stage-valid flop masked by ``bist_hold`` and ``bist_active`` and opens the bin
        table gates. ``lookup_material`` comes from the skid head. ``lookup_valid`` is 1
        whenever ``lookup_fire`` is 1
-   * - ``material_arrives``, ``arriving_material[15:0]``
+   * - ``material_arrives``
      - intake
      - binning
      - a ray is offered to the empty skid buffer in this cycle (``intake_valid`` with
-       no entry held), and its material
+       no entry held), so the head's material is replaced at the end of the cycle
    * - ``lookup_hint``
      - binning
      - intake
-     - 1 when the material that the skid head holds in I1 matches a bin that stays
-       open into I1, or a free bin is waiting, both registered in the odd cycle before
-       I1. It equals ``lookup_accept`` in every I1, which an assertion checks. The
-       banks are written only when it is 1, so the bin compare never reaches a macro
-       clock gate
+     - 1 when the skid head hit an open bin in the cycle before, a free bin is
+       waiting, or a material arrived at the empty skid buffer in the cycle before,
+       all taken from flops. It is 1 for every candidate that I1 accepts, which an
+       assertion checks. The banks are written only when it is 1, so the bin compare
+       never reaches a macro clock gate. A write without ``lookup_fire`` lands in the
+       free slot that is offered
    * - ``lookup_accept``
      - binning
      - intake
