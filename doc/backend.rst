@@ -178,7 +178,8 @@ Clock network for release 1.1
 Release 1.0 (run R16) missed three of the project's checks, all set by the network
 on ``clk``: skew at the flops 63.4 ps at SS against 40 ps, insertion 360.9 ps at SS
 against 350 ps, and standard-cell power at a quarter of full load 41.4% of full load
-against 40%. Run R17 measured the tree and the gates on R16's database before the
+against 40%, measured while the quarter run held the bus valid in a quarter of the
+cycles. Run R17 measured the tree and the gates on R16's database before the
 plan for release 1.1 was written. The plan aims at 36 ps of skew at every corner, 340
 ps of insertion at SS and 39.5% at quarter load. Its changes, as built:
 

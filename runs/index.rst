@@ -251,3 +251,21 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,758 (52.8%)
      - :doc:`r21_clean_run_skew_slew_fixes`
+   * - R22
+     - ``make signoff`` from a clean clone of ``156524d`` (exact lookup hint), stopped in global routing after 34 extra iterations to remove overflow; 1,113 more cells than release 1.1, the hint path +6.7 ps after the tree
+     - +6.7 (tree)
+     - 0
+     - n/a
+     - not converged
+     - n/a
+     - n/a
+     - :doc:`r23_bin_table_mends`
+   * - R23
+     - ``make signoff`` from a clean clone of ``63f5bb2`` (both bin table mends) with an empty build folder, in 3 h 3 min: SIGNOFF FAIL on 13 slew pins of two nets at SS; skew 33.4, 30.5 and 31.3 ps, insertion 330.6 ps; quarter-load ratio 58.2% (standard cells) and 44.8% (with macros) with the bus as at full load
+     - +17.7 (extracted, sign-off)
+     - 0
+     - +3.1 (+4.8 at SS)
+     - 0
+     - 0 router markers
+     - 21,698 (52.6%)
+     - :doc:`r23_bin_table_mends`

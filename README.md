@@ -18,69 +18,85 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design is **signed off**. Run R21 ran `make signoff SIGNOFF_JOBS=10
-SIGNOFF_ARGS=--record` in a fresh clone of commit `5a9796e` with an empty build
-folder, in 2 h 21 min, and every project check passed, with `signoff/pending` empty:
+The design at `main` is **not signed off**. The RTL at commit `d68d7e4` mends two
+faults in the bin table's decisions (see below). Run R23 ran `make signoff
+SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a fresh clone of commit `63f5bb2`, which
+holds that RTL, with an empty build folder, in 3 h 3 min:
 
 ```
-SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-signoff: sign-off and the project's checks passed
+SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+signoff: failed: signoff power-ratios
 ```
 
-**Release 1.1 is commit `5a9796e`.** Sign-off with its release bars, `signoff run
-signoff/sutlej_hbu.toml --release` in R21's clone and build folder, printed:
+Three misses stand in `signoff/pending`: 13 pins of two nets over the slew limit at
+SS, and the quarter-load ratio of the standard cells and of the whole block, now that
+the bus stays as at full load. Commit `5b5b0c8` gives the ECO a third slew round for
+the first. The two power ratios cannot reach 40% in this design (see open items).
 
-```
-SIGNOFF PASS sutlej_hbu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-```
-
-The repository holds no tags. Release 1.1 closes the two misses of R19, skew at FF and
-slew on one data net, at their cause (design review SO-1 and SO-2). The commits after
-it change only records, documents and checks that are not stages of the flow.
+**Release 1.1 is commit `5a9796e`**, the last design signed off with the release bars
+(run R21, `SIGNOFF PASS sutlej_hbu: 29 passed`). It has neither mend, and its quarter
+run held the bus valid in a quarter of the cycles. The repository holds no tags.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +7.1 ps at SS (`func`) | R21 `signoff` |
-| hold, every mode and corner | no negative slack | +1.0 ps at SS, +7.4 at TT, +5.6 at FF | R21 `signoff` |
-| slew and capacitance | within the Liberty limits | no pin over; the slowest at 92.4% of the slew limit at SS | R21 `signoff`, `make worst-slew` |
-| global routing overflow | none | 0 | R21 |
-| utilization | 52% | 52.8% routed (die 207.36 um square) | R21 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,402 of 13,434) | R21 `make targets` |
-| SLVT share | at most 25% of cells | 10.5% | R21 `make targets` |
-| clock skew at the flops | 40 ps | 34.6 ps SS, 32.1 TT, 33.6 FF (extracted wires) | R21 `make clock-report` |
-| clock insertion | 350 ps | 344.5 ps SS, 277.0 TT, 243.0 FF (extracted wires) | R21 `make clock-report` |
-| port registers against the mean clock arrival | within 62.5 ps | 24.8 ps | R21 `signoff` |
-| clock slew | at most 60 ps | 39.8 ps | R21 `signoff` |
-| placed cells | about 82,000 | 81,926 standard cells without fillers, tree, hold and ECO buffers included | R21 `make targets` |
-| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R21 |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R21 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 9.6% (extracted wires, TT) | R21 `make power-ratios` |
-| quarter-load power | at most 40% of full load, standard cells and macros | 33.9%; the standard cells alone 37.3%, which the project also judges | R21 `make power-ratios` |
-| static IR drop | at most 2.4% at full load | 1.81% (worst rail) | R21 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R21 `signoff` |
+| setup, every mode and corner | no negative slack | +17.7 ps at SS (`func`) | R23 `signoff` |
+| hold, every mode and corner | no negative slack | +4.8 ps at SS, +5.6 at TT, +3.1 at FF | R23 `signoff` |
+| slew and capacitance | within the Liberty limits | **missed**: 13 pins over the slew limit at SS, worst 368.9 ps against 320 ps (115.3%) | R23 `signoff`, `make worst-slew` |
+| global routing overflow | none | 0 | R23 |
+| utilization | 52% | 52.6% routed (die 207.36 um square) | R23 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,403 of 13,435) | R23 `make targets` |
+| SLVT share | at most 25% of cells | 11.2% | R23 `make targets` |
+| clock skew at the flops | 40 ps | 33.4 ps SS, 30.5 TT, 31.3 FF (extracted wires) | R23 `make clock-report` |
+| clock insertion | 350 ps | 330.6 ps SS, 264.8 TT, 231.7 FF (extracted wires) | R23 `make clock-report` |
+| port registers against the mean clock arrival | within 62.5 ps | 19.1 ps | R23 `signoff` |
+| clock slew | at most 60 ps | 38.8 ps | R23 `signoff` |
+| placed cells | about 82,000 | 81,519 standard cells without fillers, tree, hold and ECO buffers included | R23 `make targets` |
+| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R23 |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R23 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 9.6% (extracted wires, TT) | R23 `make power-ratios` |
+| quarter-load power (intake at one ray in eight cycles, the bus as at full load) | at most 40% of full load, standard cells and macros | **missed**: 44.8%; the standard cells alone, which the project also judges, 58.2% | R23 `make power-ratios` |
+| static IR drop | at most 2.4% at full load | 1.81% (worst rail) | R23 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R23 `signoff` |
 
-The bench passes all eleven runs on the RTL and the final netlist, coverage is 100%
-of lines and branches, and mutants pass with the same four survivors as release 1.0
-(R21 `signoff`). Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's notes list
-what it does not judge: the macros have typical timing views only and no layout (DRC
-and LVS take them as their LEF pins), the kit has no antenna rules and no LVS deck,
-and power comes from activity without cell delays.
+The bench passes all eleven runs on the RTL and the final netlist, and coverage is 100%
+of lines and branches (R23 `signoff`). Mutants pass with four survivors, listed under
+open items. Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's
+notes list what it does not judge: the macros have typical timing views only and no
+layout (DRC and LVS take them as their LEF pins), the kit has no antenna rules and no
+LVS deck, and power comes from activity without cell delays.
 
-The worst path of each mode and corner in sign-off (R21):
+The worst path of each mode and corner in sign-off (R23):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +7.1 | `u_intake.head_material[9]_reg` to the enable of root gate `_131320_` | +1.0 | `intake_data[514]` to `u_intake.entry1[514]_reg` |
-| `func` | TT | +155.7 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +7.4 | `intake_data[609]` to `u_intake.entry0[609]_reg` |
-| `func` | FF | +227.3 | the same | +5.6 | the same |
-| `shift` | SS | +1,044.6 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +1.0 | as in `func` |
-| `shift` | TT | +1,115.8 | the same | +7.4 | as in `func` |
-| `shift` | FF | +1,155.5 | the same | +5.6 | as in `func` |
+| `func` | SS | +17.7 | `u_return.r3_valid_reg` to `u_return.slot_verdict[280]_reg` | +4.8 | `intake_data[546]` to `u_intake.entry0[546]_reg` |
+| `func` | TT | +159.6 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +5.6 | the same |
+| `func` | FF | +241.5 | the same | +3.1 | `intake_data[556]` to `u_intake.entry1[556]_reg` |
+| `shift` | SS | +1,030.6 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +4.8 | as in `func` |
+| `shift` | TT | +1,107.1 | the same | +5.6 | as in `func` |
+| `shift` | FF | +1,149.2 | the same | +3.1 | as in `func` |
 
-### Skew at FF and slew, closed at their cause
+### Bin table mends
+
+- **Lookup hint.** The hint that lets I1 write the state banks ahead of the bin compare
+  was the match of the cycle before, made with the material that the skid head held
+  then. A ray that had just reached an empty skid buffer was refused for one I1
+  whenever no free bin was flagged. An arrival at the empty skid buffer now sets the
+  hint as well, and `lookup_accept` decides, so every accepted ray is taken in its I1.
+- **Held-slots close.** From the cycle in which resume merge picked the last ready slot
+  until the count of held slots dropped, the rule saw a full unit with nothing to
+  resume and closed the oldest open bin one ray short. A slot in resume merge or a
+  release still to be counted now holds it off.
+
+The limits run's cases "hits with every bin in use" and "slots held while the last
+ready rays are merged" fail on the RTL before the mends and pass after them. An exact
+hint from a second bin compare (run R22) added 1,113 cells beside the bin table and
+did not route, and was replaced. Both are in the runs record R23.
+
+### Release 1.1: skew at FF and slew, closed at their cause
 
 - **Skew at FF.** The threshold-voltage trim on the extracted wires judged SS alone,
   and a flavor swap moves a branch by a different amount at each corner. It now reads
@@ -105,7 +121,7 @@ The worst path of each mode and corner in sign-off (R21):
 | worst hold, any corner (sign-off, ps) | +4.9 | +1.2 | +10.0 | +1.0 at SS |
 | worst slew at SS, share of the limit | under 100% | 111.4% | 92.3% | 92.4% |
 | ECO hold buffers | 148 | 218 | 416 | 219 |
-| quarter load, standard cells / with macros | 41.4% / 36.1% | 37.3% / 33.9% | 37.3% / 33.9% | 37.3% / 33.9% |
+| quarter load with the bus valid in a quarter of the cycles, standard cells / with macros | 41.4% / 36.1% | 37.3% / 33.9% | 37.3% / 33.9% | 37.3% / 33.9% |
 | idle, standard cells | 11.7% | 9.5% | 9.5% | 9.6% |
 
 The clock network of release 1.1 (R17 to R19) is described in the back-end page,
@@ -134,10 +150,11 @@ and utilization reaches the planned 52.0% on the 203.04 um core of the 207.36 um
 square die, which therefore stays as it is. `CORE_SIDE` in `flow/settings.py` holds
 that side.
 
-One change was made after the freeze, in commit `19c6516`: the dispatch unit's clock
-gate no longer stays open while batches wait for their verdicts (design review PW-1).
-Its reason is R17's power split by root gate, and the bench, its assertions, coverage
-and mutants pass on it with the same four survivors as before.
+Two changes were made after the freeze. In commit `19c6516` the dispatch unit's clock
+gate stopped staying open while batches wait for their verdicts (design review PW-1),
+for R17's power split by root gate. Commits `156524d` and `d68d7e4` mend the lookup
+hint and the held-slots close, for the two limits cases of the locked testbench that
+failed on the frozen RTL.
 
 ## Using the repository
 
@@ -221,47 +238,48 @@ the figures that rest on estimates.
 Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
-- **Hold at SS.** +0.98 ps in R21 on `intake_data[514]` into
-  `u_intake.entry1[514]_reg`; hold at FF is +5.6 ps. The input's budget is referred
-  to the clock arrival at `u_resume.tags[194][1]_reg`. On the ECO's last extraction,
-  a session with SS and FF loaded, as the ECO's hold repair has them, puts that
-  external delay at 302.9 ps at SS and the slack at +10.9 ps, while a session of SS
-  alone puts it at 291.5 ps and the slack at -0.5 ps. The ECO's repair therefore saw
-  the port paths' hold at SS about 11 ps better than sign-off, which loads one corner
-  at a time. The fix, not yet made, is to repair hold in one session a corner. No
-  change was made for it in R21.
-- **Setup at SS.** +7.1 ps in R21 (+2.8 ps in trial R20b), on root gate enables from
-  `u_intake.head_material[9]_reg`, which are also the worst paths at global route.
-- **Hold buffers.** The ECO added 219 hold buffers in R21, 416 in trial R20b and 218 in
-  R19. The trim lifts early port registers into its window (design review RV-4).
-- **Run time.** R21 took 2 h 21 min from a clean clone on 14 cores: the tree 6
-  minutes, global routing 5, detailed routing 32 and the ECO 45 with one slew round,
-  and sign-off about 37.
-- **ECO router stop.** Every ECO's first router start stops on the `SE` pin of one
-  flop (`net15463` in R19 and R21, `net16232` in R16, DRT-1231), and the ECO recovers by
-  destroying that net's wires and starting again, which costs a few minutes. Pin
-  access alone finds access points for every pin on the routed and the ECO databases.
-  The stop comes from a routing worker that finds the pin through the net's existing
-  wire but holds none of its access points. No placement or grid change is made for
-  it.
+- **Quarter-load power.** With the bus valid in every cycle, as at full load, the
+  quarter-load ratio is 44.8% with the macros and 58.2% for the standard cells (R23).
+  The two bus stages, with their tree, 1,024 data flops and the repeaters that carry
+  512 bits across the block, draw 5.18 mW of standard-cell power in both runs, 26% of
+  full load. The standard cells would need 6.03 mW less in both runs to reach 40%,
+  more than the bus draws, and the whole block 3.07 mW less, which would leave the bus
+  about the power of its wire. The figures are in the runs record R23.
+- **Slew at SS.** 13 pins of `net11223` and `net11380` over the limit in R23, worst
+  `_115716_/B1` at 368.9 ps against 320 ps. The ECO's second slew round routed them
+  longer, and the check after it had no round left. Commit `5b5b0c8` allows a third
+  round (`ECO_SLEW_ROUNDS` 3); it has not yet been through a full run.
+- **Hold margin at the ports.** Hold is +4.8 ps at SS and +3.1 ps at FF in R23, on
+  paths from `intake_data` into the intake entry registers. In R21, on the ECO's
+  last extraction, a session with SS and FF loaded, as the ECO's hold repair has them,
+  read the port paths' hold at SS about 11 ps better than a session of SS alone, as
+  sign-off loads it. Repairing hold in one session a corner is not yet done.
+- **Hold buffers.** The ECO added 135 hold buffers in R23, 219 in R21 and 218 in R19.
+  The trim lifts early port registers into its window (design review RV-4).
+- **Run time.** R23 took 3 h 3 min from a clean clone on 14 cores, half an hour of it
+  beside CI: the tree 7 minutes, global routing 6, detailed routing 39, the ECO 72 with
+  two slew rounds, and sign-off 31.
+- **ECO router stop.** In R16 to R21 every ECO's first router start stopped on the `SE`
+  pin of one flop (DRT-1231), and the ECO recovered by destroying that net's wires and
+  starting again. R23's ECO did not stop. The stop comes from a routing worker that
+  finds the pin through the net's existing wire but holds none of its access points.
 - **Mutants.** 27 of 30 mutants over all modules are caught (bar 26) and 19 of 20 in
-  control logic (bar 14). The limits run now checks that a full table closes the
-  oldest open bin (*Sutlej-HBU interface*, section "Bins and ageing"), which catches
-  a flipped write address in the binning unit's group valid bits. Two survivors change
-  only orders that *Sutlej-HBU interface*, section "Where requests meet", leaves free:
-  one passes over slot 203 in resume merge's round-robin pick straight after slot 202,
-  the other offers closed bin 11 only when the offer wraps round. Slot and bin numbers
-  are not seen at the ports. The third survivor (a BIST start held at 1 inside the
-  hold logic) differs from the design only with `scan_en` at 1, which opens the BIST
-  unit's clock gate. Section "Test modes" of the same document holds `scan_en` at 0 in
-  functional mode.
-- **CI time.** A clean clone of commit `4eac148` ran `.ci/run` with an empty HOME in
-  about 35 minutes on one pinned core beside run R21, 6 passed and 0 failed; one of
-  `8c366a1` took about 9 minutes on an otherwise idle machine.
-- **Binning unit gate.** R17's split shows it open in every quarter-load cycle, 0.53
-  mW over its share, because one bin is always open. Changing its enable needs a new
-  root gate and about 500 cells of age compares, and was left out; the quarter-load
-  ratio passes without it.
+  control logic (bar 14), in R23. Two survivors change only orders that *Sutlej-HBU
+  interface*, section "Where requests meet", leaves free: one passes over slot 203 in
+  resume merge's round-robin pick straight after slot 202, the other offers closed bin
+  11 only when the offer wraps round. Slot and bin numbers are not seen at the ports.
+  The third (a BIST start held at 1 inside the hold logic) differs from the design
+  only with `scan_en` at 1. The fourth holds `u_binning.match_any_q` at 1, which sets
+  the lookup hint in every I1, so a refused ray's state is also written into the free
+  slot that is offered. Nothing at the ports or registers shows that write, and the
+  locked testbench has no check on bank writes.
+- **CI time.** A clean clone of commit `63f5bb2` ran `.ci/run` with an empty HOME on two
+  pinned cores beside run R23 in about 22 minutes, 6 passed and 0 failed.
+- **Binning unit gate.** R17's split shows it open in every quarter-load cycle, because
+  one bin is always open; in R23 everything below it draws 0.63 mW at quarter load
+  against 0.66 at full load. Changing its enable needs a new root gate and about 500
+  cells of age compares, and was left out. It would not bring either quarter-load ratio
+  to 40%.
 - **Scan-shift check.** Each chain is traced in the netlist and held to its own
   simulated length, and two chains with swapped scan inputs fail
   (`make scan-shift-fault`). The earlier testbench had fed every chain the patterns
