@@ -108,6 +108,33 @@ less at quarter load alone, or 3.07 mW less in both runs, which would leave the 
 about the power of its wire. No change of this layout reaches either figure, so both
 ratios are listed as misses.
 
+R24: a third slew round on R23's routes
+---------------------------------------
+
+R24 ran ``make -o build/flow/route.odb signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``
+at commit ``5b5b0c8`` (``ECO_SLEW_ROUNDS`` 3) in a copy of R23's build folder, so
+the ECO restarted from R23's routed database and repeated R23's first two rounds.
+
+.. code-block:: text
+
+   eco_slew: round 3: 26 pins over 93% of the slew limit, 13 of them over the limit, on 4 nets
+   eco: place11223/Y is slow, its 12 far loads are now behind a buffer beside it
+   eco: place11380/Y drives 8 slow loads, now behind 1 buffers
+   eco: eco_slew2_driver_219854/Y drives 7 slow loads, now behind 1 buffers
+   eco_slew: round 4: 3 pins over 93% of the slew limit, 2 of them over the limit, on 1 nets
+   backend: eco done in 5124 s
+   FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst _111008_/B1 0.3293 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst _111008_/B1 0.3208 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+
+The third round closed ``net11223`` and ``net11380``. Two pins are left on
+``eco_slew2_driver_2_net18565``, the net of a ``BUFx12f`` that the second round put
+beside a slow driver, at 329.3 ps at SS (102.9%) and 320.8 ps at TT. The round put a
+``BUFx4f`` among seven of its loads, which leaves the long wire on the driver, and no
+round was left to upsize or move it. Clock, power, scan and four-state checks gave
+R23's figures. The project's power check fails as in R23.
+
 .. list-table:: Against release 1.1
    :header-rows: 1
 
@@ -125,7 +152,7 @@ ratios are listed as misses.
      - +17.7, +4.8, +3.1
    * - worst slew at SS, share of the limit
      - 92.4%
-     - 115.3%
+     - 115.3% (R24: 102.9%)
    * - quarter load, standard cells / with macros
      - 37.3% / 33.9% (bus valid in a quarter of the cycles)
      - 58.2% / 44.8% (bus as at full load)

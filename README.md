@@ -28,10 +28,12 @@ SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not app
 signoff: failed: signoff power-ratios
 ```
 
-Three misses stand in `signoff/pending`: 13 pins of two nets over the slew limit at
-SS, and the quarter-load ratio of the standard cells and of the whole block, now that
-the bus stays as at full load. Commit `5b5b0c8` gives the ECO a third slew round for
-the first. The two power ratios cannot reach 40% in this design (see open items).
+Three misses stand in `signoff/pending`: pins over the slew limit, and the
+quarter-load ratio of the standard cells and of the whole block, now that the bus
+stays as at full load. Commit `5b5b0c8` gives the ECO a third slew round. Trial R24
+ran it from R23's routed database: 2 pins of one net are left over the limit at SS
+(329.3 ps against 320 ps) and 1 at TT, and every other figure is R23's. The two power
+ratios cannot reach 40% in this design (see open items).
 
 **Release 1.1 is commit `5a9796e`**, the last design signed off with the release bars
 (run R21, `SIGNOFF PASS sutlej_hbu: 29 passed`). It has neither mend, and its quarter
@@ -44,7 +46,7 @@ run held the bus valid in a quarter of the cycles. The repository holds no tags.
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
 | setup, every mode and corner | no negative slack | +17.7 ps at SS (`func`) | R23 `signoff` |
 | hold, every mode and corner | no negative slack | +4.8 ps at SS, +5.6 at TT, +3.1 at FF | R23 `signoff` |
-| slew and capacitance | within the Liberty limits | **missed**: 13 pins over the slew limit at SS, worst 368.9 ps against 320 ps (115.3%) | R23 `signoff`, `make worst-slew` |
+| slew and capacitance | within the Liberty limits | **missed**: 2 pins over the slew limit at SS, worst 329.3 ps against 320 ps (102.9%), and 1 at TT (320.8 ps); R23 had 13 at SS, worst 368.9 ps | R24 `signoff`, `make worst-slew` |
 | global routing overflow | none | 0 | R23 |
 | utilization | 52% | 52.6% routed (die 207.36 um square) | R23 `make targets` |
 | clock gating | at least 92% of flops | 99.8% (13,403 of 13,435) | R23 `make targets` |
@@ -245,10 +247,14 @@ under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
   full load. The standard cells would need 6.03 mW less in both runs to reach 40%,
   more than the bus draws, and the whole block 3.07 mW less, which would leave the bus
   about the power of its wire. The figures are in the runs record R23.
-- **Slew at SS.** 13 pins of `net11223` and `net11380` over the limit in R23, worst
-  `_115716_/B1` at 368.9 ps against 320 ps. The ECO's second slew round routed them
-  longer, and the check after it had no round left. Commit `5b5b0c8` allows a third
-  round (`ECO_SLEW_ROUNDS` 3); it has not yet been through a full run.
+- **Slew.** In R23, 13 pins of `net11223` and `net11380` were over the limit at SS
+  (worst 368.9 ps against 320 ps), because the ECO's second slew round routed them
+  longer and no round was left. With a third round (`ECO_SLEW_ROUNDS` 3, trial R24 on
+  R23's routes) both nets close, and 2 pins of `eco_slew2_driver_2_net18565` are left
+  at 329.3 ps at SS and 320.8 ps at TT. That net belongs to a `BUFx12f` that the
+  second round put beside a slow driver, and the third round buffered seven of its
+  loads, which leaves the long wire on the buffer. A clean run of `5b5b0c8` has not
+  been made.
 - **Hold margin at the ports.** Hold is +4.8 ps at SS and +3.1 ps at FF in R23, on
   paths from `intake_data` into the intake entry registers. In R21, on the ECO's
   last extraction, a session with SS and FF loaded, as the ECO's hold repair has them,
