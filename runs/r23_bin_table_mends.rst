@@ -127,6 +127,8 @@ the ECO restarted from R23's routed database and repeated R23's first two rounds
         fail slew/func/SS: 2 pins over; worst _111008_/B1 0.3293 ns (at most 0.32)
         fail slew/func/TT: 1 pins over; worst _111008_/B1 0.3208 ns (at most 0.32)
    PASS  slack        42 of 42 items passed
+   SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: failed: signoff power-ratios
 
 The third round closed ``net11223`` and ``net11380``. Two pins are left on
 ``eco_slew2_driver_2_net18565``, the net of a ``BUFx12f`` that the second round put
