@@ -270,10 +270,10 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 21,698 (52.6%)
      - :doc:`r23_bin_table_mends`
    * - R24
-     - trial from R23's routed database at ``5b5b0c8`` (a third ECO slew round): two nets closed, 2 pins of ``eco_slew2_driver_2_net18565`` left over the slew limit at SS (329.3 ps) and 1 at TT; every other figure as R23
-     - +17.7 (extracted, sign-off)
+     - trial from R23's routed database at ``5b5b0c8`` (a third ECO slew round): two nets closed, 2 pins of ``eco_slew2_driver_2_net18565`` left over the slew limit at SS (329.3 ps) and 1 at TT; setup +16.8 ps and hold +4.6 ps at SS, the rest as R23
+     - +16.8 (extracted, sign-off)
      - 0
-     - +3.1 (+4.8 at SS)
+     - +3.1 (+4.6 at SS)
      - 0
      - 0 router markers
      - 21,699 (52.6%)

@@ -134,8 +134,8 @@ The third round closed ``net11223`` and ``net11380``. Two pins are left on
 ``eco_slew2_driver_2_net18565``, the net of a ``BUFx12f`` that the second round put
 beside a slow driver, at 329.3 ps at SS (102.9%) and 320.8 ps at TT. The round put a
 ``BUFx4f`` among seven of its loads, which leaves the long wire on the driver, and no
-round was left to upsize or move it. Clock, power, scan and four-state checks gave
-R23's figures. The project's power check fails as in R23.
+round was left to upsize or move it. Setup is +16.8 ps and hold +4.6 ps at SS, hold +3.1 ps at FF.
+Clock, power, scan and four-state checks gave R23's figures. The project's power check fails as in R23.
 
 .. list-table:: Against release 1.1
    :header-rows: 1

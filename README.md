@@ -32,7 +32,8 @@ Three misses stand in `signoff/pending`: pins over the slew limit, and the
 quarter-load ratio of the standard cells and of the whole block, now that the bus
 stays as at full load. Commit `5b5b0c8` gives the ECO a third slew round. Trial R24
 ran it from R23's routed database: 2 pins of one net are left over the limit at SS
-(329.3 ps against 320 ps) and 1 at TT, and every other figure is R23's. The two power
+(329.3 ps against 320 ps) and 1 at TT, setup is +16.8 ps and hold +4.6 ps at SS, and
+the other figures are R23's. The two power
 ratios cannot reach 40% in this design (see open items).
 
 **Release 1.1 is commit `5a9796e`**, the last design signed off with the release bars
