@@ -343,7 +343,7 @@ share, to the weakest cell of the same function and threshold voltage with at
 least twice the drive. ``repair_design`` judges a net by its own wire estimate, and
 a net that the router has detoured is far longer than that: on R11b's ECO database
 ``net18796`` (a ``BUFx2`` with six loads) had 67.8 um of half perimeter and 209.0 um
-of wire, 0.368 ns at SS, and ``repair_design`` left it. At most ``ECO_SLEW_ROUNDS`` (3) such rounds run; pins still over the
+of wire, 0.368 ns at SS, and ``repair_design`` left it. At most ``ECO_SLEW_ROUNDS`` (5) such rounds run; pins still over the
 limit after them are left to sign-off's electrical check. In run R11c, on R11b's
 ECO database, a first round found 92 pins on those six nets and changed 12 nets (5
 new cells); after routing, 5 pins of ``net18796`` were left, a second round swapped

@@ -109,7 +109,7 @@ export ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 # routing, the ECO reads its extracted wires and, while a pin is over
 # ECO_SLEW_SHARE percent of the slew limit, repairs and routes again, at most
 # ECO_SLEW_ROUNDS more times.
-export ECO_SLEW_ROUNDS ?= 3
+export ECO_SLEW_ROUNDS ?= 5
 ROUTE_THREADS ?= 12
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS)
 
