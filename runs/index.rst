@@ -278,3 +278,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - 21,699 (52.6%)
      - :doc:`r23_bin_table_mends`
+   * - R25t
+     - trial on R24's ECO database at ``c74ce71`` with ``ECO_SLEW_ROUNDS`` 5: a fourth slew round put one ``BUFx4f`` among the three slow loads of ``eco_slew2_driver_2_net18565`` (254.9 um of wire over about 89 um of half perimeter), and the fifth reading found no pin over 93% of the limit; no sign-off
+     - +14.2 (ECO extraction)
+     - 0
+     - +9.9 (ECO extraction)
+     - 0
+     - 0 router markers
+     - n/a
+     - :doc:`r25_fourth_slew_round`
