@@ -337,9 +337,9 @@ configuration from the die side.
 
 The static drop limit is 3% of the supply on each rail at 1.25 times full-load power.
 Drop is linear in current, so sign-off judges 2.4% at full-load power, counted from the
-bump pads. Sign-off of release 1.0 measured 1.826% on VSS and 1.702% on VDD at full-load
-power, which is 2.28% and 2.13% at 1.25 times full load. If the chip's 3% covers the
-package and bumps as well, they have 0.72% of the supply left on VSS and 0.87% on VDD.
+bump pads. Sign-off in run R25 measured 1.81% on VSS and 1.64% on VDD at full-load
+power, which is 2.26% and 2.05% at 1.25 times full load. If the chip's 3% covers the
+package and bumps as well, they have 0.74% of the supply left on VSS and 0.95% on VDD.
 
 Test
 ----
@@ -351,9 +351,9 @@ Only ``func`` and ``shift`` are timed. Capture cycles, with ``scan_en`` at 0 and
 ``test_mode`` at 1, are not covered by the block's constraints.
 
 Every flip-flop is on a chain except the four reset synchronizer flops. Chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. In release 1.0 the 17 chains hold all 13,429
+from ``scan_in[k]`` to ``scan_out[k]``. In run R25 the 17 chains hold all 13,431
 scan flops, with the lengths below as ``make scan-shift`` traced them in the final
-netlist.
+netlist. Placement decides the lengths, so they can differ by one flop between runs.
 
 .. list-table::
    :header-rows: 1
@@ -362,11 +362,11 @@ netlist.
      - clock
      - flops
      - shift time at 100 MHz
-   * - 0, 4, 8 and 12
+   * - 0, 1, 4, 5, 8 and 12
      - ``clk``
      - 837 each
      - 8.4 us
-   * - the other 12 of 0 to 15
+   * - the other 10 of 0 to 15
      - ``clk``
      - 836 each
      - 8.4 us
@@ -377,8 +377,8 @@ netlist.
 
 The order of the flops on each chain is fixed by placement and is in the delivered
 netlist. The scan flops (SDFH) have only an inverting output, so each flop passes the
-complement of its data down the chain, and a chain with an odd number of flops (0, 4, 8,
-12 and 16 in release 1.0) gives the complement of its input at ``scan_out``.
+complement of its data down the chain, and a chain with an odd number of flops (0, 1, 4,
+5, 8, 12 and 16 in run R25) gives the complement of its input at ``scan_out``.
 ``make scan-shift`` traces every chain in the netlist, flushes six patterns through it
 and prints each chain's length and polarity.
 

@@ -287,3 +287,12 @@ built. Area is the standard-cell, tap and macro area over the core.
      - 0 router markers
      - n/a
      - :doc:`r25_fourth_slew_round`
+   * - R25
+     - ``make signoff`` from a clean clone of ``c3f17f4`` (up to five ECO slew rounds) with an empty build folder, in 3 h 45 min: SIGNOFF PASS (28 passed); four slew rounds, worst slew 92.5% of the limit; skew 34.0, 32.1 and 33.0 ps; quarter-load ratios 58.2% and 44.8% missed as in R23
+     - +13.0 (extracted, sign-off)
+     - 0
+     - +4.8 (+8.1 at SS)
+     - 0
+     - 0 router markers
+     - 21,703 (52.6%)
+     - :doc:`r25_fourth_slew_round`

@@ -18,23 +18,21 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design at `main` is **not signed off**. The RTL at commit `d68d7e4` mends two
-faults in the bin table's decisions (see below). Run R23 ran `make signoff
-SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a fresh clone of commit `63f5bb2`, which
-holds that RTL, with an empty build folder, in 3 h 3 min:
+The design at `main` is **signed off** with the RTL of commit `d68d7e4`, which mends
+two faults in the bin table's decisions (see below). Run R25 ran `make signoff
+SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a fresh clone of commit `c3f17f4` with an
+empty build folder, in 3 h 45 min; its checkout moved to `c957fce`, which only takes
+the slew row out of `signoff/pending`, before sign-off started:
 
 ```
-SIGNOFF FAIL sutlej_hbu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-signoff: failed: signoff power-ratios
+SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+signoff: failed:  power-ratios
 ```
 
-Three misses stand in `signoff/pending`: pins over the slew limit, and the
-quarter-load ratio of the standard cells and of the whole block, now that the bus
-stays as at full load. Commit `5b5b0c8` gives the ECO a third slew round. Trial R24
-ran it from R23's routed database: 2 pins of one net are left over the limit at SS
-(329.3 ps against 320 ps) and 1 at TT, setup is +16.8 ps and hold +4.6 ps at SS, and
-the other figures are R23's. The two power
-ratios cannot reach 40% in this design (see open items).
+Two misses stand in `signoff/pending`, both the project's own: the quarter-load ratio
+of the standard cells and of the whole block, now that the bus stays as at full load.
+They cannot reach 40% in this design (see open items). Commit `c3f17f4` lets the ECO run
+up to five slew rounds; R25 needed four, and no pin is over the slew limit.
 
 **Release 1.1 is commit `5a9796e`**, the last design signed off with the release bars
 (run R21, `SIGNOFF PASS sutlej_hbu: 29 passed`). It has neither mend, and its quarter
@@ -45,42 +43,42 @@ run held the bus valid in a quarter of the cycles. The repository holds no tags.
 | intake interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | resume interval, full load | at most 2500 ps | 2500 ps | bench `workload` |
 | verdict to first resume | at most 10 cycles | 7 cycles | bench `latency` |
-| setup, every mode and corner | no negative slack | +17.7 ps at SS (`func`) | R23 `signoff` |
-| hold, every mode and corner | no negative slack | +4.8 ps at SS, +5.6 at TT, +3.1 at FF | R23 `signoff` |
-| slew and capacitance | within the Liberty limits | **missed**: 2 pins over the slew limit at SS, worst 329.3 ps against 320 ps (102.9%), and 1 at TT (320.8 ps); R23 had 13 at SS, worst 368.9 ps | R24 `signoff`, `make worst-slew` |
-| global routing overflow | none | 0 | R23 |
-| utilization | 52% | 52.6% routed (die 207.36 um square) | R23 `make targets` |
-| clock gating | at least 92% of flops | 99.8% (13,403 of 13,435) | R23 `make targets` |
-| SLVT share | at most 25% of cells | 11.2% | R23 `make targets` |
-| clock skew at the flops | 40 ps | 33.4 ps SS, 30.5 TT, 31.3 FF (extracted wires) | R23 `make clock-report` |
-| clock insertion | 350 ps | 330.6 ps SS, 264.8 TT, 231.7 FF (extracted wires) | R23 `make clock-report` |
-| port registers against the mean clock arrival | within 62.5 ps | 19.1 ps | R23 `signoff` |
-| clock slew | at most 60 ps | 38.8 ps | R23 `signoff` |
-| placed cells | about 82,000 | 81,519 standard cells without fillers, tree, hold and ECO buffers included | R23 `make targets` |
-| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R23 |
-| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R23 `make scan-shift` |
-| idle power | at most 15% of full load, standard cells | 9.6% (extracted wires, TT) | R23 `make power-ratios` |
-| quarter-load power (intake at one ray in eight cycles, the bus as at full load) | at most 40% of full load, standard cells and macros | **missed**: 44.8%; the standard cells alone, which the project also judges, 58.2% | R23 `make power-ratios` |
-| static IR drop | at most 2.4% at full load | 1.81% (worst rail) | R23 `signoff` |
-| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R23 `signoff` |
+| setup, every mode and corner | no negative slack | +13.0 ps at SS (`func`) | R25 `signoff` |
+| hold, every mode and corner | no negative slack | +8.1 ps at SS, +9.1 at TT, +4.8 at FF | R25 `signoff` |
+| slew and capacitance | within the Liberty limits | worst slew 296.0 ps at SS against 320 ps (92.5%) | R25 `signoff` |
+| global routing overflow | none | 0 | R25 |
+| utilization | 52% | 52.6% routed (die 207.36 um square) | R25 `make targets` |
+| clock gating | at least 92% of flops | 99.8% (13,403 of 13,435) | R25 `make targets` |
+| SLVT share | at most 25% of cells | 11.2% | R25 `make targets` |
+| clock skew at the flops | 40 ps | 34.0 ps SS, 32.1 TT, 33.0 FF (extracted wires) | R25 `make clock-report` |
+| clock insertion | 350 ps | 330.1 ps SS, 265.5 TT, 232.7 FF (extracted wires) | R25 `make clock-report` |
+| port registers against the mean clock arrival | within 62.5 ps | 19.3 ps | R25 `signoff` |
+| clock slew | at most 60 ps | 38.8 ps | R25 `signoff` |
+| placed cells | about 82,000 | 81,563 standard cells without fillers, tree, hold and ECO buffers included | R25 `make targets` |
+| die area | at most 43,000 um2 | 42,998 um2 (207.36 um square) | R25 |
+| scan chains | 16 on `clk`, 1 on `reg_clk` | 17, balanced to one flop; each traced and flushed in the final netlist | R25 `make scan-shift` |
+| idle power | at most 15% of full load, standard cells | 9.6% (extracted wires, TT) | R25 `make power-ratios` |
+| quarter-load power (intake at one ray in eight cycles, the bus as at full load) | at most 40% of full load, standard cells and macros | **missed**: 44.8%; the standard cells alone, which the project also judges, 58.2% | R25 `make power-ratios` |
+| static IR drop | at most 2.4% at full load | 1.81% on VSS, 1.64% on VDD | R25 `signoff` |
+| DRC, LVS, antennas, routing | clean | DRC and LVS pass; the kit has no antenna rules; no router marker | R25 `signoff` |
 
 The bench passes all eleven runs on the RTL and the final netlist, and coverage is 100%
-of lines and branches (R23 `signoff`). Mutants pass with four survivors, listed under
+of lines and branches (R25 `signoff`). Mutants pass with four survivors, listed under
 open items. Both protocol models pass (`make model`, run on commit `b3f1519`). Sign-off's
 notes list what it does not judge: the macros have typical timing views only and no
 layout (DRC and LVS take them as their LEF pins), the kit has no antenna rules and no
 LVS deck, and power comes from activity without cell delays.
 
-The worst path of each mode and corner in sign-off (R23):
+The worst path of each mode and corner in sign-off (R25):
 
 | mode | corner | setup (ps) | worst setup path | hold (ps) | worst hold path |
 |---|---|---|---|---|---|
-| `func` | SS | +17.7 | `u_return.r3_valid_reg` to `u_return.slot_verdict[280]_reg` | +4.8 | `intake_data[546]` to `u_intake.entry0[546]_reg` |
-| `func` | TT | +159.6 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +5.6 | the same |
-| `func` | FF | +241.5 | the same | +3.1 | `intake_data[556]` to `u_intake.entry1[556]_reg` |
-| `shift` | SS | +1,030.6 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +4.8 | as in `func` |
-| `shift` | TT | +1,107.1 | the same | +5.6 | as in `func` |
-| `shift` | FF | +1,149.2 | the same | +3.1 | as in `func` |
+| `func` | SS | +13.0 | `u_return.r3_valid_reg` to `u_return.slot_verdict[280]_reg` | +8.1 | `intake_data[605]` to `u_intake.entry1[605]_reg` |
+| `func` | TT | +162.1 | `verdict_valid` to `u_return.u_entry1_gate.u_icg_1/ENA` | +9.1 | the same |
+| `func` | FF | +242.7 | the same | +4.8 | `verdict_data[40]` to `u_return.entry0[39]_reg` |
+| `shift` | SS | +1,031.3 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +8.1 | as in `func` |
+| `shift` | TT | +1,107.6 | the same | +9.1 | as in `func` |
+| `shift` | FF | +1,149.6 | the same | +4.8 | as in `func` |
 
 ### Bin table mends
 
@@ -242,36 +240,39 @@ Every miss stands in `signoff/pending`, one row each with its figure, sign-off's
 under `sutlej_hbu:CHECK` and the project's own under keys without a colon.
 
 - **Quarter-load power.** With the bus valid in every cycle, as at full load, the
-  quarter-load ratio is 44.8% with the macros and 58.2% for the standard cells (R23).
+  quarter-load ratio is 44.8% with the macros and 58.2% for the standard cells (R23 and R25).
   The two bus stages, with their tree, 1,024 data flops and the repeaters that carry
   512 bits across the block, draw 5.18 mW of standard-cell power in both runs, 26% of
   full load. The standard cells would need 6.03 mW less in both runs to reach 40%,
   more than the bus draws, and the whole block 3.07 mW less, which would leave the bus
   about the power of its wire. The figures are in the runs record R23.
-- **Slew.** In R23, 13 pins of `net11223` and `net11380` were over the limit at SS
-  (worst 368.9 ps against 320 ps), because the ECO's second slew round routed them
-  longer and no round was left. With a third round (`ECO_SLEW_ROUNDS` 3, trial R24 on
-  R23's routes) both nets close, and 2 pins of `eco_slew2_driver_2_net18565` are left
-  at 329.3 ps at SS and 320.8 ps at TT. That net belongs to a `BUFx12f` that the
-  second round put beside a slow driver, and the third round buffered seven of its
-  loads, which leaves the long wire on the buffer. A clean run of `5b5b0c8` has not
-  been made.
-- **Hold margin at the ports.** Hold is +4.8 ps at SS and +3.1 ps at FF in R23, on
-  paths from `intake_data` into the intake entry registers. In R21, on the ECO's
+- **Repeatability.** R25 ran the same synthesis netlist and global placement as R23,
+  but detailed placement mirrored 27,115 cells against R23's 27,116, and every later
+  stage differed: R25's ECO added 177 hold buffers where R23's added 135 and needed
+  four slew rounds where R23's two left a miss. A run at a fixed thread count does
+  not repeat exactly, so a trial restarted from another run's database shows only
+  what that database gives.
+- **Slew rounds.** Each slew round routes its nets again, and a net that the router
+  detours can come back slow: R25's rounds found 88, 48, 23 and 4 pins over 93% of the
+  limit, and the last, like R24's, on the net of a buffer that an earlier round had
+  put in. Up to five rounds run; R25 needed four, and its worst slew is 92.5% of the
+  limit. The ECO took 110 minutes with its rounds.
+- **Hold margin at the ports.** Hold is +8.1 ps at SS and +4.8 ps at FF in R25, on
+  paths from `intake_data` and `verdict_data` into the entry registers. In R21, on the ECO's
   last extraction, a session with SS and FF loaded, as the ECO's hold repair has them,
   read the port paths' hold at SS about 11 ps better than a session of SS alone, as
   sign-off loads it. Repairing hold in one session a corner is not yet done.
-- **Hold buffers.** The ECO added 135 hold buffers in R23, 219 in R21 and 218 in R19.
+- **Hold buffers.** The ECO added 177 hold buffers in R25, 135 in R23, 219 in R21 and 218 in R19.
   The trim lifts early port registers into its window (design review RV-4).
-- **Run time.** R23 took 3 h 3 min from a clean clone on 14 cores, half an hour of it
-  beside CI: the tree 7 minutes, global routing 6, detailed routing 39, the ECO 72 with
-  two slew rounds, and sign-off 31.
+- **Run time.** R25 took 3 h 45 min from a clean clone on 14 cores: the tree 8 minutes,
+  global routing 6, detailed routing 41, the ECO 110 with four slew rounds, and
+  sign-off 32.
 - **ECO router stop.** In R16 to R21 every ECO's first router start stopped on the `SE`
   pin of one flop (DRT-1231), and the ECO recovered by destroying that net's wires and
-  starting again. R23's ECO did not stop. The stop comes from a routing worker that
+  starting again. The ECOs of R23 and R25 did not stop. The stop comes from a routing worker that
   finds the pin through the net's existing wire but holds none of its access points.
 - **Mutants.** 27 of 30 mutants over all modules are caught (bar 26) and 19 of 20 in
-  control logic (bar 14), in R23. Two survivors change only orders that *Sutlej-HBU
+  control logic (bar 14), in R25 as in R23. Two survivors change only orders that *Sutlej-HBU
   interface*, section "Where requests meet", leaves free: one passes over slot 203 in
   resume merge's round-robin pick straight after slot 202, the other offers closed bin
   11 only when the offer wraps round. Slot and bin numbers are not seen at the ports.
