@@ -18,11 +18,12 @@ state banks. `make route-image` draws it from the final database.
 
 ## Status
 
-The design at `main` **passes sign-off** (`SIGNOFF PASS`) with the RTL of commit `d68d7e4`, which mends
-two faults in the bin table's decisions (see below). Run R25 ran `make signoff
-SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a fresh clone of commit `c3f17f4` with an
-empty build folder, in 3 h 45 min; its checkout moved to `c957fce`, which only takes
-the slew row out of `signoff/pending`, before sign-off started:
+At `main` the sign-off command gives `SIGNOFF PASS`, but the quarter-load power target
+is missed, so the design is **not signed off**. The RTL is that of commit `d68d7e4`.
+Run R25 ran `make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a fresh clone of
+commit `c3f17f4` with an empty build folder, in 3 h 45 min; its checkout moved to
+`c957fce`, which only takes the slew row out of `signoff/pending`, before sign-off
+started:
 
 ```
 SIGNOFF PASS sutlej_hbu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -37,8 +38,9 @@ rounds; R25 needed four, and no pin is over the slew limit. The release bars wer
 applied to R25: they fail any open item, and the two ratio misses are open.
 
 **Release 1.1 is commit `5a9796e`**, the last design signed off with the release bars
-(run R21, `SIGNOFF PASS sutlej_hbu: 29 passed`). It has neither mend, and its quarter
-run held the bus valid in a quarter of the cycles. The repository holds no tags.
+(run R21, `SIGNOFF PASS sutlej_hbu: 29 passed`). It has neither RTL change of commits
+`156524d` and `d68d7e4`, and its quarter run held the bus valid in a quarter of the
+cycles. The repository holds no tags.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -81,23 +83,6 @@ The worst path of each mode and corner in sign-off (R25):
 | `shift` | SS | +1,031.3 | `u_regs.port_addr[3]_reg` to `u_regs.command_addr[3]_reg` | +8.1 | as in `func` |
 | `shift` | TT | +1,107.6 | the same | +9.1 | as in `func` |
 | `shift` | FF | +1,149.6 | the same | +4.8 | as in `func` |
-
-### Bin table mends
-
-- **Lookup hint.** The hint that lets I1 write the state banks ahead of the bin compare
-  was the match of the cycle before, made with the material that the skid head held
-  then. A ray that had just reached an empty skid buffer was refused for one I1
-  whenever no free bin was flagged. An arrival at the empty skid buffer now sets the
-  hint as well, and `lookup_accept` decides, so every accepted ray is taken in its I1.
-- **Held-slots close.** From the cycle in which resume merge picked the last ready slot
-  until the count of held slots dropped, the rule saw a full unit with nothing to
-  resume and closed the oldest open bin one ray short. A slot in resume merge or a
-  release still to be counted now holds it off.
-
-The limits run's cases "hits with every bin in use" and "slots held while the last
-ready rays are merged" fail on the RTL before the mends and pass after them. An exact
-hint from a second bin compare (run R22) added 1,113 cells beside the bin table and
-did not route, and was replaced. Both are in the runs record R23.
 
 ### Release 1.1: skew at FF and slew, closed at their cause
 
